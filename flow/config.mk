@@ -65,8 +65,12 @@ export SCAN_CHAINS_REG       = 1
 
 # Clock tree stage
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL           = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL          = $(FLOW_DIR)/cts_post.tcl
 export HOLD_SLACK_MARGIN     = 10
+
+# Global route stage
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/grt_pre.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_report_pre.tcl

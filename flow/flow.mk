@@ -23,10 +23,10 @@ FLOW_ENV = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL FLOW_HOME=$(FLOW_HOME) \
 	FLOW_RECORDS=$(FLOW_RECORDS) OMP_NUM_THREADS=$(FLOW_THREADS)
 FLOW_ORFS = $(FLOW_ENV) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
-	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ORFS_EXTRA)
 
 # Run a tool of our own with the flow settings that it reads, as ORFS resolves them
-FLOW_SETTING_NAMES = RESULTS_DIR PLATFORM_DIR SLOW_LIB_FILES MACRO_NAME MACRO_CHANNEL \
+FLOW_SETTING_NAMES = RESULTS_DIR PLATFORM_DIR SLOW_LIB_FILES FAST_LIB_FILES MACRO_NAME MACRO_CHANNEL \
 	FLOORPLAN_UTILIZATION FLOORPLAN_ASPECT FLOORPLAN_MARGIN FLOORPLAN_COLUMNS \
 	FLOORPLAN_CELL_AREA FLOORPLAN_MACRO_AREA
 FLOW_SETTINGS = $(FLOW_ORFS) -s $(addprefix print-,$(FLOW_SETTING_NAMES)) \
@@ -115,17 +115,73 @@ place-check-test: $(FLOW_STAMPS)/place.done
 	$(FLOW_SETTINGS) $(FLOW_LOCK) $(FLOW_ENV) $(PROJECT_ROOT)/tests/flow/check_place_test.sh \
 	  $(FLOW_WORK)/check_place_test
 
-# Clock tree, routing and the final views, run from the placed database
+# Clock tree, routing and the final views
+FLOW_CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/repair_timing.tcl
+FLOW_GRT_INPUTS = flow/grt_pre.tcl
+FLOW_FINAL_INPUTS = flow/final_report_pre.tcl
+
 .PHONY: cts grt route final
 
-cts:
-	$(FLOW_LOCK) $(FLOW_TIME) cts $(FLOW_ORFS) do-cts
-grt:
-	$(FLOW_LOCK) $(FLOW_TIME) grt $(FLOW_ORFS) do-grt
-route:
-	$(FLOW_LOCK) $(FLOW_TIME) route $(FLOW_ORFS) do-route
-final:
-	$(FLOW_LOCK) $(FLOW_TIME) final $(FLOW_ORFS) do-finish
+cts: $(FLOW_STAMPS)/cts.done
+grt: $(FLOW_STAMPS)/grt.done
+route: $(FLOW_STAMPS)/route.done
+final: $(FLOW_STAMPS)/final.done
+
+$(FLOW_STAMPS)/cts.key: $(FLOW_STAMPS)/place.key flow-force
+	@cd $(PROJECT_ROOT) && { cat $<; sha256sum $(FLOW_CTS_INPUTS); } | sha256sum | cut -c1-64 > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(FLOW_STAMPS)/grt.key: $(FLOW_STAMPS)/cts.key flow-force
+	@cd $(PROJECT_ROOT) && { cat $<; sha256sum $(FLOW_GRT_INPUTS); } | sha256sum | cut -c1-64 > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(FLOW_STAMPS)/route.key: $(FLOW_STAMPS)/grt.key flow-force
+	@cat $< > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(FLOW_STAMPS)/final.key: $(FLOW_STAMPS)/route.key flow-force
+	@cd $(PROJECT_ROOT) && { cat $<; sha256sum $(FLOW_FINAL_INPUTS); } | sha256sum | cut -c1-64 > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# Clock tree with the project's hooks, which repair by corner
+$(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.key $(FLOW_STAMPS)/place.done
+	$(FLOW_LOCK) $(FLOW_TIME) cts $(FLOW_ORFS) clean_cts do-cts
+	@cp $< $@
+
+# Global route with clock nets on M6 and M7
+$(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/grt.key $(FLOW_STAMPS)/cts.done
+	$(FLOW_LOCK) $(FLOW_TIME) grt $(FLOW_ORFS) do-5_1_grt
+	@cp $< $@
+
+# Detailed route and fill
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.key $(FLOW_STAMPS)/grt.done
+	$(FLOW_LOCK) $(FLOW_TIME) route $(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@cp $< $@
+
+# Final database, report and GDS
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.key $(FLOW_STAMPS)/route.done
+	$(FLOW_LOCK) $(FLOW_TIME) final $(FLOW_ORFS) clean_finish do-finish
+	$(FLOW_LOCK) $(FLOW_TIME) gds $(FLOW_ORFS) do-gds
+	@cp $< $@
+
+# Report the clock trees of the final design, one session for each corner
+.PHONY: clock-report
+clock-report: $(FLOW_STAMPS)/final.done
+	@mkdir -p $(FLOW_WORK)/reports
+	$(FLOW_SETTINGS) set -e; for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$$SLOW_LIB_FILES"; else libs="$$FAST_LIB_FILES"; fi; \
+	  echo "clock-report: corner $$corner"; \
+	  CLOCK_ODB=$(FLOW_RESULTS)/6_final.odb CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef CLOCK_CORNER=$$corner \
+	    CLOCK_LIBS="$$libs" CLOCK_REPORT=$(FLOW_WORK)/reports/clock_$$corner.txt \
+	    $(FLOW_OPENROAD) -exit $(PROJECT_ROOT)/scripts/clock_report.tcl > $(FLOW_WORK)/reports/clock_$$corner.log 2>&1 \
+	    || { tail -20 $(FLOW_WORK)/reports/clock_$$corner.log; exit 1; }; \
+	done
+
+# Show that the clock report fails on an unclocked macro and on a short lead
+.PHONY: clock-report-test
+clock-report-test: $(FLOW_STAMPS)/cts.done
+	$(FLOW_SETTINGS) $(FLOW_ENV) $(PROJECT_ROOT)/tests/flow/clock_report_test.sh \
+	  $(FLOW_RESULTS)/4_1_cts.odb $(FLOW_WORK)/clock_report_test
 
 # Leave the including makefile's default goal as it was
 .DEFAULT_GOAL := $(FLOW_INCLUDER_GOAL)
