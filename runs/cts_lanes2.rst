@@ -86,3 +86,67 @@ The next run needs the port registers' clock pulled to the mean arrival (a
 branch of their own), the macro clock pins on their own branch as the plan
 says, and room for hold cells at the west edge. It also needs the HB delay cells freed for hold repair. None of these was
 tried in this session.
+
+Clock tree by corner (``lanes2_cts5``)
+-------------------------------------
+
+The fourth and fifth runs (placed database of ``lanes2_final``, commit
+c252d8a) changed how the repair reads the derates. OpenSTA keeps one set of
+derates for every corner, and the flow loads both corners in one session, so
+the fast corner's capture clocks carried the slow corner's 11% aging derate
+and hold repair chased misses that the fast corner does not have. The repair
+now reads the constraints in the fast corner's view for hold and in the slow
+corner's view for setup (``flow/repair_timing.tcl``). The HB delay cells are
+freed for hold repair, and clock wires are estimated on M5.
+
+A first look at the tree alone (``lanes2_cts4``, macro clock pins held off the
+tree) gave 1,013 hold endpoints at the fast corner with a worst slack of
+-43.5 ps, against 2,352 with the slow set of derates. Most were AXI and
+descriptor input registers, whose zero minimum input delay counts from the
+mean arrival while 5% OCV on about 200 ps of insertion separates the early
+reference from the late capture clock, and scan links from early gated
+flip-flops to later free ones.
+
+With the macros on the tree, ``lanes2_cts5`` legalized::
+
+   [INFO RSZ-0046] Found 3844 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 4803 hold buffers.
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0033] No hold violations found.
+   worst slack max 31.9
+
+The endpoint count includes the 10 ps hold margin. The tree at the fast corner
+(estimated parasitics, ``scripts/clock_report.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Fast corner
+     - Slow corner
+   * - clk_core insertion, min / mean / max (ps)
+     - 158.0 / 204.4 / 225.9
+     - 262.6 / 334.3 / 373.5
+   * - Flip-flops behind clock gates, mean (ps)
+     - 192.3
+     - 320.4
+   * - clk_reg insertion, mean (spread) (ps)
+     - 67.0 (3.9)
+     - 113.5 (3.8)
+   * - Port registers, furthest from the mean (ps)
+     - -42.3
+     - not read
+   * - Macro lead over the earliest driver, min / mean / max (ps)
+     - -24.4 / -3.0 / +34.0
+     - -44.1 / -0.2 / +65.2
+
+The tree builder balances the macro clock pins against the registers, so the
+macros have no lead, and the hold margin at their inputs comes from delay
+cells in the pin channels. Three ways of building the lead of R8 after the
+tree were tried on the tree alone and dropped: buffer chains fed from tree
+nets chosen by arrival, moving each macro's pins up its own branch, and a
+buffer for each macro fed from higher up its branch. The corner macros are
+about 150 um from the clock root, and none of the three gave more than 40 ps
+of lead on every macro (the best gave 4 to 40 ps, some gave far later
+clocks when several macros shared a delay net). R8's lead is therefore not
+built, and it is listed as open in the review table.
