@@ -4,7 +4,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/lanes2/results/asap7/conduit_icg/base/1_synth.v"
+synth = "build/flow/lanes2/results/asap7/conduit_icg/base/1_2_yosys.v"
 odb = "build/flow/lanes2/results/asap7/conduit_icg/base/6_final.odb"
 gds = "build/flow/lanes2/results/asap7/conduit_icg/base/6_final.gds"
 
