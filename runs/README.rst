@@ -89,3 +89,23 @@ dash means that the run did not reach the stage that gives the figure.
      - -
      - 17,332 before hold repair (61%)
      - `cts_lanes2.rst`
+   * - ``lanes2_cts4`` clock tree alone, macro clock pins off the tree
+     - fec7077
+     - clock tree, stopped after the tree to read hold
+     - -
+     - -
+     - -43.5 (fast corner, 1,013 endpoints before repair)
+     - -
+     - -
+     - -
+     - `cts_lanes2.rst`
+   * - ``lanes2_cts5`` clock tree repaired by corner
+     - fec7077
+     - global route (detailed route cut off at the end of a session)
+     - +7.2 (after global route)
+     - 0
+     - met with a 10 ps margin after 4,803 and 485 hold buffers
+     - 0
+     - -
+     - -
+     - `cts_lanes2.rst`
