@@ -32,7 +32,7 @@ model-test:
 
 # Run the top-level bench through the sign-off command
 bench:
-	signoff run signoff/conduit_icg.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/bench
+	signoff run signoff/conduit_icg.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/bench
 
 # Replay every bench log against the Python reference model
 trace-check: bench
@@ -45,3 +45,22 @@ early: place
 
 # Everything that CI runs
 ci: unit model-test bench trace-check place floorplan-check-test place-check-test early
+
+# Whole sign-off run of the final layout
+full-signoff: final
+	signoff run signoff/conduit_icg.toml -j $(SIGNOFF_CORES) --out build/signoff/full
+
+# Layout to GDS, the sign-off command, the project's own scripts and the hand-off views
+# Every step runs even when an earlier one fails, and the target fails if any of them did.
+.PHONY: signoff full-signoff
+signoff: final
+	@failed=""; \
+	for step in full-signoff clock-report reports gate-reset gate-scan handoff; do \
+	  echo "signoff: make $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+include flow/reports.mk
+include tests/gate/gate.mk
