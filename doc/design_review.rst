@@ -11,8 +11,9 @@ part of *Conduit-ICG specification* or *Conduit-ICG integration notes*.
 Runs named below are runs of the top-level testbench, which has one random
 run name with two seeds (``random``, seeds 1 and 2). A serious finding must
 stay covered by at least one run or by a sign-off check. The last column
-gives the outcome on the RTL of commit 1a5a819 at L = 2, and for the
-short-descriptor run on commit c252d8a.
+gives the bench's outcome on the RTL of commit 1a5a819 at L = 2 (on commit
+c252d8a for the short-descriptor run), and the outcome of the layout run
+``lanes2`` of commit c252d8a where a row names it.
 
 .. list-table::
    :header-rows: 1
@@ -112,7 +113,10 @@ short-descriptor run on commit c252d8a.
        remain, and no setup credit is taken on the read path.
      - Clock tree report of macro and register arrivals at the slow and fast
        corners, sign-off hold at the fast corner
-     - Not run yet.
+     - Open. The tree builder balances the macro clock pins with the
+       registers, and the lead was not built. Hold at the macro inputs is met
+       with delay cells, and sign-off hold at the fast corner passes (run
+       ``lanes2``).
    * - R9
      - The latency table counted stages, not edges, and showed four spare
        cycles where there were fewer.
@@ -135,7 +139,7 @@ short-descriptor run on commit c252d8a.
      - minor
      - One clock gate for each 32 valid bits.
      - Sign-off clock transition check at every corner
-     - Not run yet.
+     - Passes, 25.3 ps at the worst clock pin (run ``lanes2``).
    * - S1
      - A write is not forwarded to the group two behind it, which reads the
        bank on the edge that writes the word and gets unknown data.
@@ -154,7 +158,8 @@ short-descriptor run on commit c252d8a.
      - Both edges of each reset are synchronized with plain flops, so the
        internal reset changes only on its clock.
      - ``resets`` run, sign-off timing of the reset paths
-     - ``resets`` passes. Sign-off timing not run yet.
+     - ``resets`` passes, and sign-off timing of the reset paths passes in
+       both modes (run ``lanes2``).
    * - S3
      - The read window does not limit the arrival rate, so at short strides
        draws exceed 16 cycles. At a stride of 8 dwords the window of the

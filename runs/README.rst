@@ -109,3 +109,13 @@ dash means that the run did not reach the stage that gives the figure.
      - -
      - -
      - `cts_lanes2.rst`
+   * - ``lanes2`` to GDS, whole sign-off run
+     - d7b240e (RTL c252d8a)
+     - GDS, sign-off FAIL on transitions and one port register
+     - +21.6 (sign-off)
+     - 0
+     - +4.2 (sign-off, fast corner)
+     - 0
+     - 0
+     - 13,256 (standard cells)
+     - `signoff_lanes2.rst`

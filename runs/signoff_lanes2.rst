@@ -1,0 +1,146 @@
+First layout to GDS and whole sign-off run (``lanes2``)
+=====================================================
+
+The run ``lanes2`` took the RTL of commit c252d8a through every stage of the
+flow, from synthesis on a clean build folder, with the flow files of commit
+d7b240e (the clock tree and route hooks of fec7077, and the final report
+reading the parasitics into both corners). FILTER_LANES is 2 and the flow ran
+on 8 threads.
+
+Flow
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Result
+   * - Synthesis
+     - 110
+     - 82,898 cells, the same count as the runs of c252d8a
+   * - Floorplan, macros, taps and grid
+     - 117
+     - die 217.296 x 137.430 um, core 212.976 x 133.110 um
+   * - Placement, scan stitch and checks
+     - 1,019
+     - 8 chains, 13,925 scan flip-flops
+   * - Clock tree and repair by corner
+     - 390
+     - 3,844 hold endpoints before repair, 4,803 hold buffers, setup +32.1 ps
+   * - Global route
+     - 1,066
+     - no overflow, 663,160 um, 182 repair buffers, 485 hold buffers, setup +7.2 ps
+   * - Detailed route, fill
+     - 3,232
+     - 0 violations, 504,613 um, 964,440 vias, 0 antenna violations
+   * - Final report, GDS
+     - 368
+     - worst setup slack +24.6 ps at the slow corner
+
+The tool's own lines at the end of detailed routing and of the final report::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+   worst slack max 24.62
+   clk_core period_min = 1225.38 fmax = 816.07
+
+Sign-off
+--------
+
+``signoff run signoff/conduit_icg.toml -j 8 --record --out build/signoff/full``
+ran every group in modes ``func`` and ``shift`` in 14 minutes::
+
+   PASS  placement    4 of 4 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   OPEN  coverage     1 of 2 items passed
+   PASS  macros       7 of 7 items passed
+   OPEN  bench        15 of 16 items passed
+   PASS  crossings    8 of 8 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  parasitics   3 of 3 items passed
+   OPEN  mutants      0 of 1 items passed
+   FAIL  electrical   7 of 13 items passed
+           fail slew/func/SS: 423 pins over; worst cmd_data[51] 0.271 ns (at most 0.08)
+           fail slew/func/FF: 22 pins over; worst cmd_data[51] 0.2485 ns (at most 0.08)
+   PASS  slack        36 of 36 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  routing      6 of 6 items passed
+   OPEN  gatesim      22 of 24 items passed
+   PASS  exceptions   3 of 3 items passed
+   FAIL  clocks       15 of 16 items passed
+           fail port_skew/func/SS/clk_core: 0.062956 ns (at most 0.0625),
+           u_state_filter.g_valid[1].g_block[3].bits[9]$_SDFFE_PP0P_/CLK at 0.2461, mean 0.3091
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          23 of 23 items passed
+   PASS  drc          3 of 3 items passed
+   OPEN  rtl          5 of 6 items passed
+   PASS  goals        2 of 2 items passed
+   SIGNOFF FAIL conduit_icg (not signed off): 21 passed; failed: clocks, electrical;
+   open: bench, coverage, mutants, gatesim, rtl
+
+Every run of the bench passed on the synthesized and on the final netlist
+except ``stride20``, which misses its culled-draw rate on the RTL already.
+The OPEN checks are listed in ``signoff/pending`` with their figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow corner
+     - Typical corner
+     - Fast corner
+   * - Setup slack, mode ``func`` (ps)
+     - +21.6
+     - +205.6
+     - +283.0
+   * - Hold slack, mode ``func`` (ps)
+     - +11.9
+     - +12.8
+     - +4.2
+   * - Mean clock arrival at the ``clk_core`` port registers (ps)
+     - 309.1
+     - 229.0
+     - 188.5
+   * - Port register furthest from that mean (ps)
+     - -63.0
+     - -48.8
+     - -41.8
+
+The IR drop was 1.68% on VDD and 1.57% on VSS against 2.5%, and the power on
+the workload 132.6 mW at the typical corner, of which 103.0 mW is the macros'
+estimate. The DRC deck ran 258 rules with no violation.
+
+The worst setup path in mode ``func`` at the slow corner starts at
+``cmd_ready``, whose 625 ps input delay counts from the mean clock arrival,
+and passes the port's hold cell and the output FIFO's skid select::
+
+   0.9650 v input external delay
+   1.0591 v hold55697/Y (HB4xp67_ASAP7_75t_L)
+   1.0970 v input1305/Y (BUFx2_ASAP7_75t_L)
+   1.3975 v _096044_/Y (OA211x2_ASAP7_75t_L)
+   1.4447 v u_output_fifo.cmd_data[93]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+   1.5199 ^ u_output_fifo.cmd_data[93]$_DFFE_PP_/CLK
+   0.0216   slack (MET)
+
+The worst hold path at the fast corner is a scan link between two tag
+registers of the return buffer, +4.2 ps.
+
+Causes of the two failures
+--------------------------
+
+Most of the slew failures are nets driven by the HB delay cells that hold
+repair put in after the last ``repair_design`` of the global route stage.
+These cells drive like an x0.67 buffer, and some of them sit at an input port
+with a long net to the port buffer. The rest are the east output ports,
+driven over 60 um from buffers that placement left in the logic, and four
+macro clock leaves of ``clk_core`` that drive three or four macro clock pins
+each, up to 1.5 ps over the limit at the slow corner. The clock check fails
+on one gated register of the shadow valid bits, 0.46 ps beyond the 62.5 ps
+that 5% of the period allows.
