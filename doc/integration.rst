@@ -149,9 +149,14 @@ enable of each clock gate, so gated flops shift with the others.
 Hand-off views
 --------------
 
-The views below are to be built by ``make`` under ``build/handoff/`` once the
-layout is routed. The layout has not reached routing yet, so none of them
-exists, and the Makefile has no target for them.
+``make handoff`` writes the views below under ``build/handoff/`` from the
+final database, and ``make signoff`` builds them after the whole sign-off
+run. Each Liberty view is written in an OpenROAD session that has only its
+own corner loaded, from a copy of the constraints without
+``set_driving_cell``, so that the clock port's driver is not counted into
+every arc and the fast view keeps the fast corner's clock-to-output. The
+kit has one set of extraction rules, so the two parasitic views are the same
+extraction, and the constraint views carry the slow corner's derates.
 
 .. list-table::
    :header-rows: 1
@@ -176,6 +181,10 @@ exists, and the Makefile has no target for them.
      - ``build/handoff/conduit_icg_func.sdc``
    * - Constraints, mode ``shift``
      - ``build/handoff/conduit_icg_shift.sdc``
+   * - Timing report, slow corner with the aging derate (``make reports``)
+     - ``build/flow/lanes2/reports/timing_func_slow.txt``
+   * - Clock wires by layer (``make reports``)
+     - ``build/flow/lanes2/reports/clock_wires.txt``
 
 The macros inside the block have only a typical timing model, so the Liberty
 views and the timing figures for paths through the macros are estimates.
