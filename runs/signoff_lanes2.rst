@@ -144,3 +144,36 @@ macro clock leaves of ``clk_core`` that drive three or four macro clock pins
 each, up to 1.5 ps over the limit at the slow corner. The clock check fails
 on one gated register of the shadow valid bits, 0.46 ps beyond the 62.5 ps
 that 5% of the period allows.
+
+The project's own reports on this layout (``make reports`` on a copy of the
+final database) gave an SLVT share of 1.6% (1,542 of 96,153 counted cells)
+and 52.3% utilization at the floorplan. The clock-wire report failed: the
+``clk_reg`` tree is on M6 and M7, but ``clk_core`` has 928 um of trunk
+wire on M2 to M5 against 6,164 um on M6 and M7, of which 413 um lies within
+one routing cell of a pin.
+
+The global router's source (read, not stepped through) applies the clock
+layer range only to clock nets that reach no register clock pin, and the
+clock pins of clock gates and macros are likely counted as such, so the nets
+that feed the 64 clock gates and the macro leaves were routed as leaves. A
+fresh global route of the clock tree database with ``set_routing_layers
+-clock M6-M7`` (an experiment, not part of the flow) also left 3 of the 179
+clock nets that drive only buffers with no guide on M6 or M7, for example
+``clknet_2_0_0_clk_core_regs``, whose five pins lie close together. No fix
+was tried in this session.
+
+Transition repair on the routed database
+----------------------------------------
+
+A repair stage on the routed database was tried first. It extracted the
+routed parasitics, buffered the 260 nets over the limit (343 buffers, with
+the delay cells held), split the four macro clock leaves, delayed the port
+register by one buffer and repaired hold again (216 delay cells). The
+incremental global route of the 2,206 changed nets then spent over 25
+minutes in maze routing without finishing, twice, also with a full global
+route ahead of it, which routed no net because every net already had wires.
+The stage was dropped and the same repairs moved into the global route stage,
+ahead of detailed routing. There the delay cells cannot be held
+(``set_dont_touch`` on them stopped ``repair_design`` with RSZ-3006 when it
+tried to buffer a net that feeds one), so every delay cell that drives a net
+longer than 15 um gets a BUFx4 after it instead, which keeps its delay.

@@ -9,13 +9,17 @@ draw packets to the GPU front end. It is one flat ASAP7 block with 16 register
 file macros, built for 800 MHz at the slow corner under a 15-year aging
 derate.
 
-![Placed design, placement density](runs/placed_lanes2.png)
+![Routed layout](runs/routed_lanes2.png)
 
-The block is **not signed off**. It has been placed, and three clock tree runs
-stopped in legalization after hold repair (see `runs/`). Routing, GDS and a
-whole sign-off run have not been reached, and the RTL is not frozen.
+The block is **not signed off**. It has been laid out to GDS and a whole
+sign-off run has been made (`runs/signoff_lanes2.rst`), which ended in
+SIGNOFF FAIL. The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
+
+Figures from the sign-off command come from the run named in the last column.
+`lanes2` is the layout of the RTL of commit c252d8a with the flow of commit
+d7b240e, before the transition repair on the routed database.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
@@ -24,16 +28,34 @@ whole sign-off run have not been reached, and the RTL is not frozen.
 | Culled draws cost no cycle (stride 20 bytes) | 1,000 draws a kilocycle | 860 (miss, listed) | bench `stride20`, c252d8a |
 | Short descriptors, 32 draws, stride 20 bytes | 950 draws a kilocycle | 969 | bench `short`, c252d8a |
 | State writes a cycle at L = 2 | L = 2 | 2.0 for runs, registers 16 apart and scattered | bench `delta_rates`, c252d8a |
-| Cells | about 50,000 planned | 87,253 at L = 4 and 74,250 at L = 2 (trial); 82,898 at L = 2 (placed run) | synthesis, 88e2ae5 (trial) and `lanes2_final`, c252d8a |
-| Utilization at the floorplan | 52% | 52.3% (59.1% after placement) | `lanes2_final`, c252d8a |
-| Outline | 1.6:1, long west to east | die 217.296 x 137.430 um, core 212.976 x 133.110 um | `lanes2_final`, c252d8a |
-| Setup slack, mode func, SS, OCV and aging | not negative | +171.6 ps after placement (ideal clocks) | `lanes2_final`, c252d8a |
-| SLVT share of cells | at most 25% | 8.3% at synthesis | `lanes2_final`, c252d8a |
-| Hold, transitions, clock trunks on M6 and M7, IR drop, DRC, LVS | see the limits | not measured yet | |
+| Cells | about 50,000 planned | 82,898 after synthesis at L = 2 | `lanes2`, c252d8a |
+| Utilization at the floorplan | 52% | 52.3% | `lanes2_final`, c252d8a |
+| Outline | 1.6:1, long west to east | die 217.296 x 137.430 um, core 212.976 x 133.110 um | `lanes2`, c252d8a |
+| Setup slack, SS, OCV and aging | not negative | +21.6 ps (`func`), +632 ps (`shift`) | sign-off, `lanes2` |
+| Hold slack, SS and FF | not negative | +11.9 ps (SS), +4.2 ps (FF) | sign-off, `lanes2` |
+| Transition, signal and clock nets | 80 ps and 50 ps at every corner | 423 pins over 80 ps at SS, 22 at FF (fail); clock pins 25.3 ps at TT | sign-off, `lanes2` |
+| Port registers near the mean clock arrival | within 62.5 ps | 63.0 ps at SS (fail), 41.8 ps at FF | sign-off, `lanes2` |
+| Clock trunks on M6 and M7 | M6 and M7 only | see the clock-wire report | `make reports` |
+| Static IR drop | 2.5% a rail | 1.68% VDD, 1.57% VSS | sign-off, `lanes2` |
+| DRC, LVS, routing | clean | 0 DRC violations, LVS and routing pass | sign-off, `lanes2` |
+| SLVT share of cells | at most 25% | see the cell report | `make reports` |
 
 `FILTER_LANES` is 2. At 4 lanes the trial synthesis gave 87,253 cells and at 2
 lanes 74,250, so 2 is nearest the planned 50,000. No function was cut or
 padded to reach a size. The derivations are in `doc/specification.rst`.
+
+## RTL freeze
+
+The RTL is frozen at commit c252d8a. The outline that 52% utilization gave
+at that commit is fixed from here on.
+
+| Outline | Width (um) | Height (um) | Area (um2) |
+|---|---|---|---|
+| Die | 217.296 | 137.430 | 29,863.0 |
+| Core | 212.976 | 133.110 | 28,349.2 |
+
+A later RTL change needs a reason from a report, a review or a failing test,
+written in its commit.
 
 ## Build and test
 
@@ -43,50 +65,52 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys with
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: unit benches, model tests, `signoff run --only lock,design,bench,mutants`, the bench logs replayed against the Python model, the flow through placement with its checks and their tests on broken copies, and `signoff run --early` on the placed database. About 35 minutes on this machine |
+| `make ci` | The test command, run by `.ci/run`: unit benches, model tests, `signoff run --only lock,design,bench,mutants,coverage`, the bench logs replayed against the Python model, the flow through placement with its checks and their tests on broken copies, and `signoff run --early` on the placed database. About 35 minutes on this machine |
 | `make place` | Synthesis, floorplan, power grid, scan swap, placement and scan stitching under `build/flow/lanes2/` |
-| `make cts grt route final` | The later stages from the placed database (not yet run through) |
-| `make unit`, `make model-test`, `make bench` | The parts of `make ci` on their own |
+| `make cts grt route final` | The later stages: clock tree, global route with the timing and transition repair, detailed route, final report and GDS |
+| `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off run, the clock report, the cell, clock-wire and timing reports, the gate-level simulations and the hand-off views. About two and a half hours |
+| `make clock-report`, `make reports`, `make gate-reset`, `make gate-scan`, `make handoff` | The parts of `make signoff` on their own |
+| `make clock-report-test`, `make reports-test`, `make gate-test` | The project's own scripts, each shown failing on a broken input |
 
 The bench figures are judged by `signoff`. Where `signoff` measures nothing
-(the floorplan and scan targets, the bench streams against the model), the
-project's own checks stand in, and each is shown failing on a broken input.
-`build/` is a link to a folder outside the checkout. Stages are redone when the
-content of their inputs changes.
+(the floorplan and scan targets, the SLVT share, the clock trees by corner,
+the clock wires by layer, the scan chains and the reset state of the netlist),
+the project's own scripts stand in, and each is shown failing on a broken
+input. `build/` is a link to a folder outside the checkout. Stages are redone
+when the content of their inputs changes.
 
 ## Repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module a file; `rtl/macro_models/` holds the register file model |
-| `tb/` | Top-level self-checking testbench and its runner; listed misses are in `signoff/pending` |
+| `tb/` | Top-level self-checking testbench and its runner |
 | `model/` | Python reference model and the trace checker for bench logs |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | ORFS settings, floorplan, pins, power grid, scan and stage hooks |
-| `signoff/` | Sign-off configuration and the locked limits |
-| `scripts/` | Floorplan and scan checker, layout picture |
-| `tests/` | Unit benches, model tests, flow checker tests and cases |
+| `signoff/` | Sign-off configuration, the locked limits and the open items |
+| `scripts/` | Floorplan and scan checker, clock, cell, clock-wire and timing reports, hand-off views, layout picture |
+| `tests/` | Unit benches, model tests, gate-level simulations, flow checker tests and cases |
 | `doc/` | Specification, interface, integration notes and the review table |
 | `runs/` | Run table, run records and pictures |
 
 ## Status
 
-Closed: the specification with its derivations, the interface, the
-integration notes and the review table; the reference model; the RTL of every
-unit; the testbench (11 of 12 runs pass); the constraints by mode; the flow
-through placement with its floorplan and scan checks; `signoff run --early` on
-the placed design (partial, nothing failing).
+Closed: the specification, interface, integration notes and review table;
+the reference model; the RTL of every unit, now frozen; the testbench (15 of
+16 runs pass); the constraints by mode; the flow to GDS; a whole sign-off run
+in both modes; the gate-level reset and scan shift simulations.
 
 Open, each in `signoff/pending` or `runs/`:
 
 - The `stride20` run misses the culled-draw rate (860 against 1,000 draws a
-  kilocycle), so the `mutants` check, which needs every run to pass, has not
-  drawn a mutant.
-- The clock tree: hold repair needed 8,118 to 14,745 buffers that could not be
-  legalized. The port registers and the macro clock branch need their own
-  tree work before routing.
-- Routing, GDS, the hand-off views, the whole sign-off run, coverage, gate
-  simulation and the project's own post-layout scripts (SLVT share, clock
-  skew, clock-wire report, aging timing report, four-state and scan shift
-  simulations) have not been run.
+  kilocycle). Because every run must pass first, `mutants` and `coverage`
+  have not been judged, and `gatesim` passes every other run on both
+  netlists but fails there too.
+- The `rtl` comparison of the netlist with the RTL leaves 2,208 registers
+  unproved, because the stock synthesis renames the bits of register arrays.
+- The transition failures and the port-register skew of the first sign-off
+  run, which the repair on the routed database addresses.
+- The macro clock lead of R8 was not built. Hold at the macro inputs is met
+  with delay cells.
 - The design has one level, so flat timing across a hierarchy does not apply.
