@@ -119,3 +119,13 @@ dash means that the run did not reach the stage that gives the figure.
      - 0
      - 13,256 (standard cells)
      - `signoff_lanes2.rst`
+   * - ``lanes2`` second layout, repairs in the global route stage
+     - a12e7fa (RTL c252d8a)
+     - GDS, sign-off FAIL on transitions only
+     - +13.1 (sign-off)
+     - 0
+     - +5.9 (sign-off, fast corner)
+     - 0
+     - 0
+     - 13,300 (standard cells)
+     - `signoff_lanes2.rst`

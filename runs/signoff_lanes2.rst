@@ -177,3 +177,63 @@ ahead of detailed routing. There the delay cells cannot be held
 (``set_dont_touch`` on them stopped ``repair_design`` with RSZ-3006 when it
 tried to buffer a net that feeds one), so every delay cell that drives a net
 longer than 15 um gets a BUFx4 after it instead, which keeps its delay.
+
+Second layout, with the repairs in the global route stage
+---------------------------------------------------------
+
+The second layout kept the synthesis, placement and clock tree of the first
+(their stamps did not change) and reran global routing, detailed routing and
+the final stage with the global route hook of commit a12e7fa. Its
+repair runs in this order, with the tool's lines of each step::
+
+   # timing by corner, as before
+   [INFO RSZ-0046] Found 614 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 609 hold buffers.
+   worst slack max 6.5
+   # delay cells that drive nets over 15 um, then transitions
+   grt: buffered 21 delay cells that drive nets over 15 um
+   [INFO RSZ-0034] Found 223 slew violations.
+   [INFO RSZ-0038] Inserted 331 buffers in 218 nets.
+   # hold in the fast view, then transitions again
+   [INFO RSZ-0032] Inserted 12 hold buffers.
+   [INFO RSZ-0034] Found 44 slew violations.
+   worst slack max -17.2
+   # setup in the slow view, hold in the fast view
+   [INFO RSZ-0033] No hold violations found.
+   worst slack max 2.1
+
+A first try of this order without the last setup repair ended the stage at
+-17.2 ps and was stopped at the start of detailed routing. Global routing
+had no overflow in either try.
+
+The second layout's sign-off run (``--record``, the same command) gave::
+
+   FAIL  electrical   7 of 13 items passed
+           fail slew/func/SS: 646 pins over; worst input1067/A 0.4266 ns (at most 0.08)
+           fail slew/func/FF: 137 pins over; worst cmd_data[5] 0.2563 ns (at most 0.08)
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  drc, lvs, routing, ir, power, equiv, crossings, structure
+   OPEN  bench, coverage, mutants, gatesim, rtl (as before)
+   SIGNOFF FAIL conduit_icg (not signed off): 22 passed; failed: electrical
+
+Setup slack at the slow corner was +13.1 ps and hold +11.1 ps at the slow and
++5.9 ps at the fast corner. The port register check now passes (60.2 ps
+against 62.5 ps). The transition failures grew: the repairs in the global
+route stage work on estimated parasitics, and the routed nets from the input
+ports through their delay cells are longer than estimated. The worst pin,
+``input1067/A``, is driven by a delay cell at its port. Transitions remain
+open, and the next step is a working repair on the routed database.
+
+The project's own scripts on the second layout: SLVT share 1.6% (1,538 of
+96,646 counted cells); 52.3% utilization at the floorplan and 62.8% after
+routing; the clock-wire report fails with 952 um of ``clk_core`` trunk on M2
+to M5 against 6,147 um on M6 and M7 (``clk_reg`` is clean); the aging timing
+report gives setup +13.1 ps in ``func`` at the slow corner; the clock report
+gives ``clk_core`` insertion of 144.2 to 207.5 ps at the fast corner with a
+macro lead of -31.1 ps at worst; the reset and scan shift simulations of the
+final netlist pass, 8 chains and 13,925 scan flip-flops; ``make handoff``
+wrote every view.
+
+.. image:: routed_lanes2.png
+   :width: 600

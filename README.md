@@ -12,14 +12,16 @@ derate.
 ![Routed layout](runs/routed_lanes2.png)
 
 The block is **not signed off**. It has been laid out to GDS and a whole
-sign-off run has been made (`runs/signoff_lanes2.rst`), which ended in
-SIGNOFF FAIL. The open items are listed below and in `signoff/pending`.
+sign-off run has been made on two layouts (`runs/signoff_lanes2.rst`). The
+second ended in SIGNOFF FAIL on transitions alone, with the bench, coverage,
+mutants, gate simulation and RTL comparison open. The open items are listed
+below and in `signoff/pending`.
 
 ## Targets and results
 
 Figures from the sign-off command come from the run named in the last column.
-`lanes2` is the layout of the RTL of commit c252d8a with the flow of commit
-d7b240e, before the transition repair on the routed database.
+`lanes2` is the second layout of the RTL of commit c252d8a, with the flow of
+commit a12e7fa.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
@@ -31,14 +33,15 @@ d7b240e, before the transition repair on the routed database.
 | Cells | about 50,000 planned | 82,898 after synthesis at L = 2 | `lanes2`, c252d8a |
 | Utilization at the floorplan | 52% | 52.3% | `lanes2_final`, c252d8a |
 | Outline | 1.6:1, long west to east | die 217.296 x 137.430 um, core 212.976 x 133.110 um | `lanes2`, c252d8a |
-| Setup slack, SS, OCV and aging | not negative | +21.6 ps (`func`), +632 ps (`shift`) | sign-off, `lanes2` |
-| Hold slack, SS and FF | not negative | +11.9 ps (SS), +4.2 ps (FF) | sign-off, `lanes2` |
-| Transition, signal and clock nets | 80 ps and 50 ps at every corner | 423 pins over 80 ps at SS, 22 at FF (fail); clock pins 25.3 ps at TT | sign-off, `lanes2` |
-| Port registers near the mean clock arrival | within 62.5 ps | 63.0 ps at SS (fail), 41.8 ps at FF | sign-off, `lanes2` |
-| Clock trunks on M6 and M7 | M6 and M7 only | see the clock-wire report | `make reports` |
+| Setup slack, SS, OCV and aging | not negative | +13.1 ps (`func`), +634.7 ps (`shift`) | sign-off, `lanes2` |
+| Hold slack, SS and FF | not negative | +11.1 ps (SS), +5.9 ps (FF) | sign-off, `lanes2` |
+| Transition, signal and clock nets | 80 ps and 50 ps at every corner | 646 pins over 80 ps at SS, 137 at FF (fail); clock pins pass | sign-off, `lanes2` |
+| Port registers near the mean clock arrival | within 62.5 ps | 60.2 ps at SS | sign-off, `lanes2` |
+| Clock trunks on M6 and M7 | M6 and M7 only | `clk_core` 952 um on M2 to M5, 6,147 um on M6 and M7 (fail); `clk_reg` clean | `make reports`, `lanes2` |
 | Static IR drop | 2.5% a rail | 1.68% VDD, 1.57% VSS | sign-off, `lanes2` |
 | DRC, LVS, routing | clean | 0 DRC violations, LVS and routing pass | sign-off, `lanes2` |
-| SLVT share of cells | at most 25% | see the cell report | `make reports` |
+| SLVT share of cells | at most 25% | 1.6% | `make reports`, `lanes2` |
+| Power on the workload | | 132.8 mW at TT, 103 mW of it the macros' estimate | sign-off, `lanes2` |
 
 `FILTER_LANES` is 2. At 4 lanes the trial synthesis gave 87,253 cells and at 2
 lanes 74,250, so 2 is nearest the planned 50,000. No function was cut or
@@ -99,7 +102,8 @@ when the content of their inputs changes.
 Closed: the specification, interface, integration notes and review table;
 the reference model; the RTL of every unit, now frozen; the testbench (15 of
 16 runs pass); the constraints by mode; the flow to GDS; a whole sign-off run
-in both modes; the gate-level reset and scan shift simulations.
+in both modes; the gate-level reset and scan shift simulations, the SLVT, utilization,
+clock and aging timing reports, and the hand-off views.
 
 Open, each in `signoff/pending` or `runs/`:
 
@@ -109,8 +113,12 @@ Open, each in `signoff/pending` or `runs/`:
   netlists but fails there too.
 - The `rtl` comparison of the netlist with the RTL leaves 2,208 registers
   unproved, because the stock synthesis renames the bits of register arrays.
-- The transition failures and the port-register skew of the first sign-off
-  run, which the repair on the routed database addresses.
+- Transitions: 646 pins over the limit at the slow corner. The repair in
+  the global route stage works on estimated parasitics, and a repair stage
+  on the routed database did not route.
+- Clock trunks: 952 um of the `clk_core` trunk is on M2 to M5. The global
+  router keeps the clock layer range only on nets that reach no register
+  clock pin.
 - The macro clock lead of R8 was not built. Hold at the macro inputs is met
   with delay cells.
 - The design has one level, so flat timing across a hierarchy does not apply.
