@@ -54,6 +54,8 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export IO_PLACER_H           = M4
 export IO_PLACER_V           = M5
+# At least 0.25 um between pins, so that each edge's ports spread along their region (flow/io_pins.tcl)
+export PLACE_PINS_ARGS       = -min_distance 0.25
 -include $(FLOW_WORK)/floorplan_size.mk
 
 # Placement stage

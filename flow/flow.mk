@@ -118,13 +118,16 @@ place-check-test: $(FLOW_STAMPS)/place.done
 # Clock tree, routing and the final views
 FLOW_CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/repair_timing.tcl
 FLOW_GRT_INPUTS = flow/grt_pre.tcl
+FLOW_ROUTE_INPUTS = flow/drt_pre.tcl
+FLOW_ECO_INPUTS = flow/eco.tcl
 FLOW_FINAL_INPUTS = flow/final_report_pre.tcl
 
-.PHONY: cts grt route final
+.PHONY: cts grt route eco final
 
 cts: $(FLOW_STAMPS)/cts.done
 grt: $(FLOW_STAMPS)/grt.done
 route: $(FLOW_STAMPS)/route.done
+eco: $(FLOW_STAMPS)/eco.done
 final: $(FLOW_STAMPS)/final.done
 
 $(FLOW_STAMPS)/cts.key: $(FLOW_STAMPS)/place.key flow-force
@@ -136,10 +139,14 @@ $(FLOW_STAMPS)/grt.key: $(FLOW_STAMPS)/cts.key flow-force
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(FLOW_STAMPS)/route.key: $(FLOW_STAMPS)/grt.key flow-force
-	@cat $< > $@.new
+	@cd $(PROJECT_ROOT) && { cat $<; sha256sum $(FLOW_ROUTE_INPUTS); } | sha256sum | cut -c1-64 > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-$(FLOW_STAMPS)/final.key: $(FLOW_STAMPS)/route.key flow-force
+$(FLOW_STAMPS)/eco.key: $(FLOW_STAMPS)/route.key flow-force
+	@cd $(PROJECT_ROOT) && { cat $<; sha256sum $(FLOW_ECO_INPUTS); } | sha256sum | cut -c1-64 > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(FLOW_STAMPS)/final.key: $(FLOW_STAMPS)/eco.key flow-force
 	@cd $(PROJECT_ROOT) && { cat $<; sha256sum $(FLOW_FINAL_INPUTS); } | sha256sum | cut -c1-64 > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
@@ -153,13 +160,20 @@ $(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/grt.key $(FLOW_STAMPS)/cts.done
 	$(FLOW_LOCK) $(FLOW_TIME) grt $(FLOW_ORFS) do-5_1_grt
 	@cp $< $@
 
-# Detailed route and fill
+# Detailed route, with the clock trunks lifted to M6 and M7 ahead of it, and fill
+# The hook is named here rather than in flow/config.mk, whose content keys every stage.
 $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.key $(FLOW_STAMPS)/grt.done
-	$(FLOW_LOCK) $(FLOW_TIME) route $(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(FLOW_LOCK) $(FLOW_TIME) route $(FLOW_ORFS) PRE_DETAIL_ROUTE_TCL=$(PROJECT_ROOT)/flow/drt_pre.tcl \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@cp $< $@
+
+# Repair on the routed database: extract, repair transitions, hold and setup, route the changes
+$(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.key $(FLOW_STAMPS)/route.done
+	$(FLOW_LOCK) $(FLOW_TIME) eco $(FLOW_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	@cp $< $@
 
 # Final database, report and GDS
-$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.key $(FLOW_STAMPS)/route.done
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.key $(FLOW_STAMPS)/eco.done
 	$(FLOW_LOCK) $(FLOW_TIME) final $(FLOW_ORFS) clean_finish do-finish
 	$(FLOW_LOCK) $(FLOW_TIME) gds $(FLOW_ORFS) do-gds
 	@cp $< $@

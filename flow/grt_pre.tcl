@@ -27,6 +27,25 @@ proc ::repair_timing_helper {args} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   ::conduit_read_view slow global_routing
   report_worst_slack -max -digits 1
+
+  # Legalise, then repair what legalisation moved
+  # In the second layout the stage's own legalisation after this repair moved cells up to 31 um,
+  # and 507 pins were over the transition limit at its report against 44 before it. Two rounds
+  # legalise here and repair transitions and hold on the rerouted nets, so that the stage's own
+  # legalisation only has the last few cells to place.
+  for {set round 1} {$round <= 2} {incr round} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    ::conduit_read_view slow global_routing
+    puts "grt: legalised, round $round, [sta::max_slew_violation_count] pins over the transition limit"
+    ::conduit_buffer_delay_cells
+    repair_design -slew_margin 10 -verbose
+    ::conduit_read_view fast global_routing
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    ::conduit_read_view slow global_routing
+    report_worst_slack -max -digits 1
+  }
 }
 
 # Buffer the delay cells that drive long nets
@@ -90,12 +109,24 @@ proc ::conduit_sta_pin {iterm} {
   error "grt: no timing pin for $name"
 }
 
-# Split the macro clock leaves that were over the transition limit
-# Each of these BUFx24 leaves drives three or four macro clock pins, and in the first routed layout
-# its output was up to 1.5 ps over the 80 ps limit at the slow corner. The macro furthest from it
-# moves to a buffer of its own, with both of its clock pins where it has two.
+# Split the macro clock leaves that drive three or more macros
+# In the first routed layout, each BUFx24 leaf that drove three or four macro clock pins was up to
+# 1.5 ps over the 50 ps clock transition limit at the slow corner. Such a leaf now hands its
+# furthest macro, with both of its clock pins where it has two, to a BUFx24 of its own.
 set block [ord::get_db_block]
-foreach net_name {clknet_leaf_14_clk_core clknet_leaf_15_clk_core clknet_leaf_16_clk_core clknet_leaf_22_clk_core} {
+set split_nets {}
+foreach net [$block getNets] {
+  set macros {}
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock] && [[$iterm getMTerm] getName] in {rclk wclk}} {
+      lappend macros [$iterm getInst]
+    }
+  }
+  if {[llength [lsort -unique $macros]] >= 3} {
+    lappend split_nets [$net getName]
+  }
+}
+foreach net_name [lsort $split_nets] {
   set net [$block findNet $net_name]
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -108,6 +139,9 @@ foreach net_name {clknet_leaf_14_clk_core clknet_leaf_15_clk_core clknet_leaf_16
   set furthest ""
   set furthest_distance -1
   foreach iterm $sinks {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
     lassign [$iterm getAvgXY] found x y
     set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
     if {$distance > $furthest_distance} {
@@ -127,13 +161,138 @@ foreach net_name {clknet_leaf_14_clk_core clknet_leaf_15_clk_core clknet_leaf_16
     -location $location -buffer_name ${net_name}_split -net_name ${net_name}_split
 }
 
-# Delay the clock of the earliest port register
-# In the first routed layout its clock reached it 63.0 ps before the mean of the port registers at
-# the slow corner, against a limit of 62.5 ps. One buffer on its own clock pin moves it about 15 ps
-# later.
-set register {u_state_filter.g_valid\[1\].g_block\[3\].bits\[9\]$_SDFFE_PP0P_}
-set clock_iterm [[$block findInst $register] findITerm CLK]
-lassign [$clock_iterm getAvgXY] found x y
-insert_buffer -net [get_nets [[$clock_iterm getNet] getName]] -load_pins [::conduit_sta_pin $clock_iterm] \
-  -buffer_cell BUFx2_ASAP7_75t_L -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-  -buffer_name clock_delay_port_0 -net_name clock_delay_port_0
+# Delay the clock of port registers that are far ahead of the mean arrival
+# Registers on port paths must lie within 5% of the period (62.5 ps) of the mean clock arrival at
+# every corner. In the second routed layout the valid-vector registers behind some clock gates
+# were up to 60.2 ps ahead at the slow corner. Here, in the slow corner's view with placement
+# parasitics, port registers more than 45 ps ahead get a BUFx2, about 15 ps, ahead of their clock
+# gate's clock pin where every register that they share it with is ahead too, and on their own
+# clock pin otherwise, for up to three rounds. Late registers are only reported.
+proc ::conduit_port_registers {} {
+  set registers {}
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    # The flow leaves scan_en free, which sign-off holds by case analysis in both modes
+    if {[get_full_name $port] ne "scan_en"} {
+      lappend inputs $port
+    }
+  }
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 \
+      -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {![get_property $pin is_port]} { dict set registers [get_full_name [get_cells -of_objects $pin]] 1 }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 \
+      -endpoint_path_count 100000 -unique_paths_to_endpoint] {
+    set pin [get_property $path startpoint]
+    if {![get_property $pin is_port]} { dict set registers [get_full_name [get_cells -of_objects $pin]] 1 }
+  }
+  return $registers
+}
+
+# The clock gate above a register clock pin, through buffers and inverters, or ""
+proc ::conduit_clock_gate {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    if {[string match ICG* [[$driver getMaster] getName]]} { return $driver }
+    set net "NULL"
+    foreach other [$driver getITerms] {
+      if {[$other isInputSignal] && [$other getNet] ne "NULL"} { set net [$other getNet] }
+    }
+  }
+  return ""
+}
+
+# Register clock pins behind a clock gate, through buffers and inverters
+proc ::conduit_gated_registers {gate} {
+  set found {}
+  set queue {}
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend queue [$iterm getNet] }
+  }
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+        }
+      } else {
+        lappend found [$inst getName]
+      }
+    }
+  }
+  return $found
+}
+
+proc ::conduit_delay_clock_pin {iterm pin} {
+  lassign [$iterm getAvgXY] found x y
+  set buffer clock_delay_port_$::conduit_clock_delay_count
+  incr ::conduit_clock_delay_count
+  insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin \
+    -buffer_cell BUFx2_ASAP7_75t_L -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name $buffer -net_name $buffer
+  return $buffer
+}
+
+::conduit_read_view slow placement
+set port_registers [::conduit_port_registers]
+set ahead_limit 45e-12
+set ::conduit_clock_delay_count 0
+for {set round 1} {$round <= 3} {incr round} {
+  set arrivals [::clock_arrival::latencies [::clock_arrival::macros]]
+  set values {}
+  dict for {pin corners} [dict get $arrivals clk_core] {
+    lappend values [lindex [dict values $corners] 0]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set early {}
+  set latest 0
+  dict for {pin corners} [dict get $arrivals clk_core] {
+    set name [get_full_name [$pin instance]]
+    if {![dict exists $port_registers $name]} continue
+    set offset [expr {[lindex [dict values $corners] 0] - $mean}]
+    set latest [expr {max($latest, $offset)}]
+    if {$offset < -$ahead_limit} {
+      dict set early [[sta::sta_to_db_inst [$pin instance]] getName] [list $offset $pin]
+    }
+  }
+  puts [format "grt: round %d, %d of %d port registers over 45 ps ahead of the mean, latest %.1f ps behind" \
+    $round [dict size $early] [dict size $port_registers] [expr {$latest * 1e12}]]
+  if {![dict size $early]} {
+    break
+  }
+  set done {}
+  dict for {name entry} $early {
+    if {[dict exists $done $name]} continue
+    lassign $entry offset pin
+    set iterm [sta::sta_to_db_pin $pin]
+    set gate [::conduit_clock_gate $iterm]
+    if {$gate ne ""} {
+      set behind [::conduit_gated_registers $gate]
+      set all_early 1
+      foreach other $behind {
+        if {![dict exists $early $other]} { set all_early 0 }
+      }
+      if {$all_early} {
+        set gate_clock [$gate findITerm CLK]
+        set buffer [::conduit_delay_clock_pin $gate_clock [::conduit_sta_pin $gate_clock]]
+        puts [format "grt: %d registers behind %s are up to %.1f ps ahead, %s on its clock pin" \
+          [llength $behind] [$gate getName] [expr {-$offset * 1e12}] $buffer]
+        foreach other $behind { dict set done $other 1 }
+        continue
+      }
+    }
+    set buffer [::conduit_delay_clock_pin $iterm $pin]
+    puts [format "grt: %s is %.1f ps ahead, %s on its clock pin" $name [expr {-$offset * 1e12}] $buffer]
+    dict set done $name 1
+  }
+}

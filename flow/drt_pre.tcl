@@ -1,0 +1,135 @@
+# Conduit-ICG detailed route, before routing
+
+# Lift the clock trunks to M6 and M7
+# The clock trunks must run on M6 and M7 only, and leaves may use lower layers. A trunk net is a
+# clock net that drives only buffers, inverters and clock gates, as scripts/clock_wires.tcl walks
+# the trees. The global router keeps its clock layer range only on nets that reach no register
+# clock pin, so nets into clock gates get no range, and in the second layout some buffer-only nets
+# got M4 and M5 guides as well. Here every guide of a trunk net on M2 to M5 that is not a pin's own
+# gcell moves to M6 if it runs along a horizontal layer (M2, M4) and to M7 if along a vertical one
+# (M3, M5), which keeps the route's shape, and each pin's gcell gets guides on every layer from M1
+# to M7, so that the via stack at the pin reaches the lifted route. The detailed router routes
+# within the guides.
+
+proc ::conduit_trunk_nets {} {
+  set block [ord::get_db_block]
+  set trunks {}
+  set seen {}
+  foreach port {clk_core clk_reg} {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      error "drt: no clock port $port"
+    }
+    set queue [list [$bterm getNet]]
+    while {[llength $queue]} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      set registers 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ASYNC_DFF)} [$master getName]]} {
+          incr registers
+        } elseif {[regexp {^(BUF|INV|CKINV|CKBUF|HB|ICG)} [$master getName]]} {
+          foreach out [[$iterm getInst] getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+          }
+        }
+      }
+      if {!$registers} {
+        lappend trunks $net
+      }
+    }
+  }
+  return $trunks
+}
+
+proc ::conduit_lift_trunk {net} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set lift {M2 M6 M3 M7 M4 M6 M5 M7}
+
+  # The gcells under each pin
+  set die [$block getDieArea]
+  set pin_cells {}
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set box [$term getBBox]
+    set i0 [::conduit_grid_index $xs [$box xMin]]
+    set i1 [::conduit_grid_index $xs [$box xMax]]
+    set j0 [::conduit_grid_index $ys [$box yMin]]
+    set j1 [::conduit_grid_index $ys [$box yMax]]
+    for {set i $i0} {$i <= $i1} {incr i} {
+      for {set j $j0} {$j <= $j1} {incr j} {
+        set x0 [lindex $xs $i]
+        set y0 [lindex $ys $j]
+        set x1 [expr {$i + 1 < [llength $xs] ? [lindex $xs [expr {$i + 1}]] : [$die xMax]}]
+        set y1 [expr {$j + 1 < [llength $ys] ? [lindex $ys [expr {$j + 1}]] : [$die yMax]}]
+        dict set pin_cells "$x0 $y0 $x1 $y1" 1
+      }
+    }
+  }
+
+  set moved 0
+  set kept {}
+  foreach guide [$net getGuides] {
+    set layer [[$guide getLayer] getName]
+    set box [$guide getBox]
+    set rect "[$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    if {![dict exists $lift $layer] || [dict exists $pin_cells $rect]} {
+      lappend kept [list $layer $rect]
+      continue
+    }
+    lappend kept [list [dict get $lift $layer] $rect]
+    incr moved
+  }
+  if {!$moved} {
+    return 0
+  }
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  set made {}
+  foreach entry $kept {
+    dict set made $entry 1
+  }
+  foreach rect [dict keys $pin_cells] {
+    foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+      dict set made [list $layer $rect] 1
+    }
+  }
+  foreach entry [dict keys $made] {
+    lassign $entry layer rect
+    set tech_layer [$tech findLayer $layer]
+    set via_layer [expr {$layer eq "M7" ? $tech_layer : [$tech findRoutingLayer [expr {[$tech_layer getRoutingLevel] + 1}]]}]
+    lassign $rect x0 y0 x1 y1
+    odb::dbGuide_create $net $tech_layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+  }
+  return $moved
+}
+
+proc ::conduit_grid_index {lines value} {
+  set low 0
+  set high [expr {[llength $lines] - 1}]
+  while {$low < $high} {
+    set middle [expr {($low + $high + 1) / 2}]
+    if {[lindex $lines $middle] <= $value} { set low $middle } else { set high [expr {$middle - 1}] }
+  }
+  return $low
+}
+
+set lifted_nets 0
+set lifted_guides 0
+set trunks [::conduit_trunk_nets]
+foreach net $trunks {
+  set moved [::conduit_lift_trunk $net]
+  if {$moved} {
+    incr lifted_nets
+    incr lifted_guides $moved
+  }
+}
+puts "drt: [llength $trunks] clock trunk nets, $lifted_guides guides of $lifted_nets nets lifted to M6 and M7"
