@@ -428,8 +428,11 @@ boundary.
      - M5
 
 The clock pins sit near the middle (``clk_core``) and the west end
-(``clk_reg``) of the north edge, each with its reset pin beside it. The south
-edge has no pins.
+(``clk_reg``) of the north edge. Both reset pins lie in the north-west span
+with ``clk_reg``. The south edge has no pins. The west and east pins start 2 um above the south macro
+row and stand at least 0.25 um apart, so that the input and output registers
+against them sit in free rows rather than in the 10 um between the core edge
+and the first macro of the row.
 
 Clocks and power
 ----------------

@@ -1,16 +1,24 @@
 # Conduit-ICG repair on the routed database
 #
 # The global route stage repairs transitions and hold on estimated parasitics. This stage extracts
-# the routed parasitics with the kit's extraction rules, repairs what is still over the 80 ps
-# transition limit, then hold and setup, on those parasitics. It places only the new and resized
-# cells, destroys the wires of the nets whose pins changed or moved, routes those nets globally and
-# in detail around the rest, and writes 5_route.odb from the filled database of the route stage.
-# Rerunning it starts again from that database.
+# the routed parasitics with the kit's extraction rules and repairs what is still over the 80 ps
+# transition limit, then hold and setup, on those parasitics (ECO_STEP = repair). It places only
+# the new and resized cells and writes 5_4_eco_placed.odb. A second session (ECO_STEP = route)
+# routes that database again, globally and in detail, with the clock trunks lifted as in the route
+# stage, counts the transitions on the new routing and writes 5_route.odb. Rerunning the stage
+# starts again from the filled database of the route stage.
+#
+# The route step routes every net again: in the first trial, a detailed route of the changed nets
+# among the routed ones (1,579 nets) lost track of the routed nets' pins ("pin not visited" on
+# nets that the repair had not touched) and crashed.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-# ECO_RESUME = placed starts from the saved database of the repaired, placed design
-set resume [env_var_equals ECO_RESUME placed]
-load_design [expr {$resume ? "5_4_eco_placed.odb" : "5_3_fillcell.odb"}] 5_route.sdc
+set step $::env(ECO_STEP)
+if {$step ni {repair route count}} {
+  error "eco: ECO_STEP must be repair, route or count, not $step"
+}
+set resume [expr {$step ne "repair"}]
+load_design [dict get {repair 5_3_fillcell.odb route 5_4_eco_placed.odb count 5_route.odb} $step] 5_route.sdc
 source $::env(FLOW_DIR)/repair_timing.tcl
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
@@ -48,7 +56,7 @@ proc ::conduit_eco_count {label} {
     lappend counts $role [sta::max_slew_violation_count]
   }
   report_worst_slack -max -digits 1
-  puts "eco: $label: pins over the transition limit, [join $counts {, }]"
+  puts "eco: $label: pins over the transition limit in each view (both corners), [join $counts {, }]"
   return [dict get $counts slow]
 }
 
@@ -117,7 +125,7 @@ if {!$resume} {
   filler_placement $::env(FILL_CELLS)
   global_connect
 
-  # Destroy the wires of every net whose pins changed or moved
+  # Count the nets whose pins changed or moved
   lassign [::conduit_eco_snapshot] end_insts end_nets
   set changed_insts {}
   dict for {name entry} $end_insts {
@@ -125,10 +133,8 @@ if {!$resume} {
       dict set changed_insts $name 1
     }
   }
-  set rewire {}
+  set changed_nets 0
   dict for {name pins} $end_nets {
-    set net [$block findNet $name]
-    if {[$net getSigType] in {POWER GROUND}} continue
     set changed [expr {![dict exists $start_nets $name] || [dict get $start_nets $name] ne $pins}]
     if {!$changed} {
       foreach pin $pins {
@@ -138,40 +144,46 @@ if {!$resume} {
         }
       }
     }
-    if {$changed} {
-      lappend rewire $net
-    }
+    incr changed_nets $changed
   }
   set cells_added 0
   dict for {name entry} $end_insts {
     if {![dict exists $start_insts $name]} { incr cells_added }
   }
-  puts "eco: $cells_added cells added, [expr {[dict size $changed_insts] - $cells_added}] resized or moved, [llength $rewire] nets to route again"
-  foreach net $rewire {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-
+  puts "eco: $cells_added cells added, [expr {[dict size $changed_insts] - $cells_added}] resized or moved, $changed_nets nets changed"
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
+  exit
 }
 
-# Route the changed nets around the routed ones
-# The global router takes the routed nets' wires as blockages, and in the first trial it left 803
-# gcell edges over capacity among them, 12 at most on one edge, which the detailed router resolves.
+# Count the transitions on the new routing, in a session of its own (ECO_STEP = count)
+if {$step eq "count"} {
+  ::conduit_eco_extract $::env(RESULTS_DIR)/5_4_eco_routed.spef
+  ::conduit_eco_count "after the repair"
+  exit
+}
+
+# Route every net again, as the global route and route stages do
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: destroyed the wires of $destroyed nets"
 set_routing_layers -clock M6-M7
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt -allow_congestion -verbose
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1]
-if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+source $::env(FLOW_DIR)/drt_pre.tcl
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5]
 detailed_route {*}$route_args
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }
 
-# Count again on the new routing
-::conduit_eco_extract $::env(RESULTS_DIR)/5_4_eco_routed.spef
-set after [::conduit_eco_count "after the repair"]
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

@@ -169,7 +169,12 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.key $(FLOW_STAMPS)/grt.done
 
 # Repair on the routed database: extract, repair transitions, hold and setup, route the changes
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.key $(FLOW_STAMPS)/route.done
-	$(FLOW_LOCK) $(FLOW_TIME) eco $(FLOW_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(FLOW_LOCK) $(FLOW_TIME) eco_repair $(FLOW_ORFS) ECO_STEP=repair run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco_repair
+	$(FLOW_LOCK) $(FLOW_TIME) eco_route $(FLOW_ORFS) ECO_STEP=route run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco_route
+	$(FLOW_LOCK) $(FLOW_TIME) eco_count $(FLOW_ORFS) ECO_STEP=count run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco_count
 	@cp $< $@
 
 # Final database, report and GDS

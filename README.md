@@ -70,7 +70,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys with
 |---|---|
 | `make ci` | The test command, run by `.ci/run`: unit benches, model tests, `signoff run --only lock,design,bench,mutants,coverage`, the bench logs replayed against the Python model, the flow through placement with its checks and their tests on broken copies, and `signoff run --early` on the placed database. About 35 minutes on this machine |
 | `make place` | Synthesis, floorplan, power grid, scan swap, placement and scan stitching under `build/flow/lanes2/` |
-| `make cts grt route final` | The later stages: clock tree, global route with the timing and transition repair, detailed route, final report and GDS |
+| `make cts grt route eco final` | The later stages: clock tree, global route with the timing and transition repair, detailed route with the clock trunks lifted to M6 and M7, the repair on the routed database (`flow/eco.tcl`), final report and GDS |
 | `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off run, the clock report, the cell, clock-wire and timing reports, the gate-level simulations and the hand-off views. About two and a half hours |
 | `make clock-report`, `make reports`, `make gate-reset`, `make gate-scan`, `make handoff` | The parts of `make signoff` on their own |
 | `make clock-report-test`, `make reports-test`, `make gate-test` | The project's own scripts, each shown failing on a broken input |
