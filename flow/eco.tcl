@@ -10,7 +10,9 @@
 #
 # The route step routes every net again: in the first trial, a detailed route of the changed nets
 # among the routed ones (1,579 nets) lost track of the routed nets' pins ("pin not visited" on
-# nets that the repair had not touched) and crashed.
+# nets that the repair had not touched) and crashed. Routing every net again undoes the point of
+# the repair: on the third layout the routed design had 13 pins over the limit before this stage
+# and 25 after it, so the stage is not part of the build (make eco runs it).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set step $::env(ECO_STEP)

@@ -146,7 +146,7 @@ $(FLOW_STAMPS)/eco.key: $(FLOW_STAMPS)/route.key flow-force
 	@cd $(PROJECT_ROOT) && { cat $<; sha256sum $(FLOW_ECO_INPUTS); } | sha256sum | cut -c1-64 > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-$(FLOW_STAMPS)/final.key: $(FLOW_STAMPS)/eco.key flow-force
+$(FLOW_STAMPS)/final.key: $(FLOW_STAMPS)/route.key flow-force
 	@cd $(PROJECT_ROOT) && { cat $<; sha256sum $(FLOW_FINAL_INPUTS); } | sha256sum | cut -c1-64 > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
@@ -167,7 +167,10 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.key $(FLOW_STAMPS)/grt.done
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@cp $< $@
 
-# Repair on the routed database: extract, repair transitions, hold and setup, route the changes
+# Repair on the routed database: extract, repair transitions, hold and setup, route every net again
+# Not part of the build. On the third layout it took the routed design from 13 pins over the
+# transition limit to 25, because the new routing differs from the one that the repair read
+# (runs/signoff_lanes2.rst). It writes 5_route.odb, so run the route stage again after it.
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.key $(FLOW_STAMPS)/route.done
 	$(FLOW_LOCK) $(FLOW_TIME) eco_repair $(FLOW_ORFS) ECO_STEP=repair run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco_repair
@@ -178,7 +181,7 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.key $(FLOW_STAMPS)/route.done
 	@cp $< $@
 
 # Final database, report and GDS
-$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.key $(FLOW_STAMPS)/eco.done
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.key $(FLOW_STAMPS)/route.done
 	$(FLOW_LOCK) $(FLOW_TIME) final $(FLOW_ORFS) clean_finish do-finish
 	$(FLOW_LOCK) $(FLOW_TIME) gds $(FLOW_ORFS) do-gds
 	@cp $< $@

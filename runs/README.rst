@@ -129,3 +129,23 @@ dash means that the run did not reach the stage that gives the figure.
      - 0
      - 13,300 (standard cells)
      - `signoff_lanes2.rst`
+   * - ``lanes2`` third layout, west and east pins above the south macro row
+     - 7497e51 (RTL c252d8a)
+     - GDS, sign-off OPEN, every failure listed (13 pins over the transition limit at SS)
+     - +88.2 (sign-off)
+     - 0
+     - +3.1 (sign-off, fast corner)
+     - 0
+     - 0
+     - 13,368 (standard cells)
+     - `signoff_lanes2.rst`
+   * - ``lanes2`` third layout with the routed-database repair (``make eco``)
+     - 7664494 (RTL c252d8a)
+     - detailed route of the repaired placement; not taken, 25 pins over the transition limit against 13
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - 877 cells added
+     - `signoff_lanes2.rst`

@@ -237,3 +237,148 @@ wrote every view.
 
 .. image:: routed_lanes2.png
    :width: 600
+
+Third layout, with the pins above the south macro row
+-----------------------------------------------------
+
+The second layout's transition failures sat mostly at the west and east
+edges. The pin placer had put 256 of the 311 west pins and 250 of the 258
+east pins within 30 um of the south edge, beside the 10 um between the core
+edge and the first macro of the south row. The input registers, port buffers
+and hold delay cells of those pins crowded that gap, legalisation pushed
+them up to 31 um away, and weak delay cells then drove the long nets (for
+``input1067/A``, a delay cell at x = 10 um drove the port buffer at
+x = 31.5 um). Commit 7497e51 therefore starts the west and east pin spans
+2 um above the macro row (37.76 um to 135.43 um) and keeps pins at least
+0.25 um apart, which spreads them over the edge, 35 pins in each 10 um.
+
+The same commit makes the clock-tree fixes of the global route stage
+generic: a leaf that drives three or more macros splits off its furthest
+macro (this tree had none), and each register on a port path more than
+45 ps ahead of the mean clock arrival, in the slow view with placement
+parasitics, gets a BUFx2 on its clock pin (two registers, the heads of two
+scan chains, 50.5 and 47.9 ps ahead). Two rounds of legalisation and repair
+end the stage. The detailed route stage lifts the guides of the clock trunk
+nets off M2 to M5 (288 guides of 32 nets) before routing.
+
+The whole flow ran again from synthesis (``make place``, ``make route``,
+``make final``) on 8 threads: synthesis 95 s (82,898 cells, as before),
+floorplan 95 s, placement and checks 794 s, clock tree 413 s, global route
+1,923 s, detailed route and fill 3,360 s, final report and GDS 353 s.
+Placement ended at +165.8 ps (ideal clocks, the placement check's report).
+The tool's lines of the stages after it::
+
+   # clock tree stage, repair by corner
+   [INFO RSZ-0046] Found 4059 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 5030 hold buffers.
+   worst slack max 101.9
+   # global route stage
+   [INFO RSZ-0032] Inserted 480 hold buffers.
+   worst slack max 91.2
+   [INFO RSZ-0038] Inserted 353 buffers in 207 nets.
+   grt: legalised, round 2, 23 pins over the transition limit
+   worst slack max 79.5
+   # detailed route stage, 55.7 minutes, peak memory 31.5 GB
+   drt: 265 clock trunk nets, 279 guides of 30 nets lifted to M6 and M7
+   [INFO DRT-0199]   Number of violations = 0.
+
+The routed database, extracted with the kit's rules as sign-off extracts it,
+had 13 pins over the transition limit (against 646 in the second layout) and
++88.2 ps of setup slack at the slow corner.
+
+Repair on the routed database
+-----------------------------
+
+A repair stage on the routed database (``flow/eco.tcl``, commits 7497e51
+and 7664494) extracted the routed parasitics, read them into both corners and
+repaired transitions with a 20% margin, then hold and setup::
+
+   eco: routed: pins over the transition limit in each view (both corners), fast, 13, slow, 13
+   [INFO RSZ-0034] Found 497 slew violations.
+   [INFO RSZ-0039] Resized 45 instances.
+   [INFO RSZ-0038] Inserted 669 buffers in 456 nets.
+   [INFO RSZ-0032] Inserted 208 hold buffers.
+   eco: 877 cells added, 45 resized or moved, 1579 nets to route again
+
+Legalising with every other cell held failed on two resized delay cells in
+the trial on the second layout (DPL-0036), so the stage then lets every cell
+move (780 um in all, 9.8 um at most here). Routing only the changed nets
+among the routed ones failed twice: the global router left 803 gcell edges
+over capacity around the routed wires (allowed with ``-allow_congestion``),
+and the detailed router then reported pins not visited on nets that the
+repair had not touched ("checkConnectivity break", 9,810 lines) and
+crashed. A second session beside the route stage had run out of memory
+(detailed routing peaks at 31.5 GB here). The stage was split into three
+sessions, and its route step destroyed every signal wire and routed the
+repaired placement again, globally (no overflow) and in detail (0
+violations); the route step took 68 minutes. That route step started from the database that the
+first attempt's repair step had saved, whose repair is the same as the
+committed script's. On the new routing::
+
+   eco: after the repair: pins over the transition limit in each view (both corners), fast, 25, slow, 25
+
+25 against 13 before it: the new routing is not the one that the repair
+read. The stage is therefore not part of the build (``make eco`` runs it),
+and the third layout is the routed database of the route stage.
+
+Sign-off of the third layout
+----------------------------
+
+``signoff run signoff/conduit_icg.toml -j 8 --record --out build/signoff/full``
+on the third layout (route stage of commit 7497e51, final stage of the
+commit that records it) gave::
+
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 13 pins over; worst scan_out[6] 0.1206 ns (at most 0.08), scan_out[0] 0.1042 ns (at most 0.08)
+           fail slew/func/TT: 2 pins over; worst scan_out[6] 0.1129 ns (at most 0.08), scan_out[0] 0.09097 ns (at most 0.08)
+           fail slew/func/FF: 2 pins over; worst scan_out[6] 0.1089 ns (at most 0.08), scan_out[0] 0.08455 ns (at most 0.08)
+           (and the same three in mode shift)
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  drc, lvs, routing, ir, power, equiv, crossings, structure, sdc, constrained, exceptions
+   OPEN  bench, coverage, mutants, gatesim, rtl (as before)
+   SIGNOFF OPEN conduit_icg (not signed off): 22 passed; open: bench, coverage, mutants, gatesim, rtl, electrical
+
+Every failure is now on the pending list, and the electrical row there was
+rewritten with this layout's figures. Figures of the run: setup slack
++88.2 ps at SS in ``func`` (+665.8 ps in ``shift``), hold +10.2 ps at SS and
++3.1 ps at FF, port registers within 55.8 ps of the mean clock arrival
+(limit 62.5 ps), clock pin slew 25.1 ps at worst, static drop 1.21%
+(8.48 mV), 132.8 mW, 514,256 um of wire. The hold margin at the fast corner
+is thin: a top that times this block flat may see a few ps less.
+
+The 13 pins over the limit at SS::
+
+   scan_out[6]                0.1206    scan_out[0]                0.1042
+   scan_out[1]                0.0923    scan_out[5]                0.0857
+   cmd_data[164]              0.0837    cmd_data[128]              0.0832
+   cmd_data[177]              0.0831    clkbuf_leaf_22_clk_core/Y  0.0816
+   clkbuf_leaf_15_clk_core/Y  0.0814    clkbuf_leaf_16_clk_core/Y  0.0812
+   _144959_/A                 0.0806    _145820_/D                 0.0801
+   place50193/A               0.0801
+
+The scan output buffers stand at the chain tails, which placement chose
+after the pins were placed: ``scan_out_buffer_6`` sits at (194.8, 110.4) um
+and drives 109 um to its pin at (113.0, 137.3) um. ``cmd_data[164]`` is
+driven by a BUFx3 at (213.4, 31.3) um, 30 um below its pin. The three clock
+leaves each drive the four clock pins of two macros (the split rule of the
+global route stage takes leaves of three macros or more).
+These are the next fixes: scan outputs buffered at their pins or chains
+ending near them, and the macro leaves split at two.
+
+The project's own scripts on the third layout: SLVT share 1.6% (1,541 of
+97,294 counted cells); 52.3% utilization at the floorplan and 63.0% after
+routing; the clock-wire report fails with 370 um of ``clk_core`` trunk on M2
+to M5 against 6,457 um on M6 and M7 (952 against 6,147 in the second
+layout), 81.5 um of it more than eight gcells from a pin, and ``clk_reg``
+trunk has 5.2 um on M5; the aging timing report gives setup +88.2 ps and hold
++10.2 ps in ``func`` at the slow corner and hold +3.1 ps at the fast corner;
+the clock report gives ``clk_core`` insertion of 145.1 to 212.7 ps at the
+fast corner, port registers within 31.8 ps (fast) and 55.8 ps (slow) of the
+mean, and a macro lead of -25.0 to +22.3 ps over the earliest driver at the
+fast corner; the four-state reset simulation of the synthesized and final netlists and
+the scan shift simulation of the final netlist pass, 8 chains and 13,925
+scan flip-flops; ``make handoff`` wrote every view.
+
+.. image:: routed_lanes2_third.png
+   :width: 600

@@ -9,19 +9,21 @@ draw packets to the GPU front end. It is one flat ASAP7 block with 16 register
 file macros, built for 800 MHz at the slow corner under a 15-year aging
 derate.
 
-![Routed layout](runs/routed_lanes2.png)
+![Routed layout](runs/routed_lanes2_third.png)
 
 The block is **not signed off**. It has been laid out to GDS and a whole
-sign-off run has been made on two layouts (`runs/signoff_lanes2.rst`). The
-second ended in SIGNOFF FAIL on transitions alone, with the bench, coverage,
-mutants, gate simulation and RTL comparison open. The open items are listed
-below and in `signoff/pending`.
+sign-off run has been made on three layouts (`runs/signoff_lanes2.rst`). The
+third ended in SIGNOFF OPEN: every failure is on the pending list, namely 13
+pins over the transition limit at the slow corner, the bench's culled-draw
+rate at stride 20 (which holds back coverage, mutants and the gate-level
+runs) and the RTL comparison. The open items are listed below and in
+`signoff/pending`.
 
 ## Targets and results
 
 Figures from the sign-off command come from the run named in the last column.
-`lanes2` is the second layout of the RTL of commit c252d8a, with the flow of
-commit a12e7fa.
+`lanes2` is the third layout of the RTL of commit c252d8a, with the flow of
+commit 7497e51 through detailed routing.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
@@ -33,12 +35,12 @@ commit a12e7fa.
 | Cells | about 50,000 planned | 82,898 after synthesis at L = 2 | `lanes2`, c252d8a |
 | Utilization at the floorplan | 52% | 52.3% | `lanes2_final`, c252d8a |
 | Outline | 1.6:1, long west to east | die 217.296 x 137.430 um, core 212.976 x 133.110 um | `lanes2`, c252d8a |
-| Setup slack, SS, OCV and aging | not negative | +13.1 ps (`func`), +634.7 ps (`shift`) | sign-off, `lanes2` |
-| Hold slack, SS and FF | not negative | +11.1 ps (SS), +5.9 ps (FF) | sign-off, `lanes2` |
-| Transition, signal and clock nets | 80 ps and 50 ps at every corner | 646 pins over 80 ps at SS, 137 at FF (fail); clock pins pass | sign-off, `lanes2` |
-| Port registers near the mean clock arrival | within 62.5 ps | 60.2 ps at SS | sign-off, `lanes2` |
-| Clock trunks on M6 and M7 | M6 and M7 only | `clk_core` 952 um on M2 to M5, 6,147 um on M6 and M7 (fail); `clk_reg` clean | `make reports`, `lanes2` |
-| Static IR drop | 2.5% a rail | 1.68% VDD, 1.57% VSS | sign-off, `lanes2` |
+| Setup slack, SS, OCV and aging | not negative | +88.2 ps (`func`), +665.8 ps (`shift`) | sign-off, `lanes2` |
+| Hold slack, SS and FF | not negative | +10.2 ps (SS), +3.1 ps (FF) | sign-off, `lanes2` |
+| Transition, signal and clock nets | 80 ps and 50 ps at every corner | 13 pins over 80 ps at SS, 2 at TT and FF, worst `scan_out[6]` 120.6 ps (listed miss); clock pins pass, 25.1 ps at worst | sign-off, `lanes2` |
+| Port registers near the mean clock arrival | within 62.5 ps | 55.8 ps at SS | sign-off, `lanes2` |
+| Clock trunks on M6 and M7 | M6 and M7 only | `clk_core` 370 um on M2 to M5, 6,457 um on M6 and M7 (fail); `clk_reg` 5.2 um on M5 | `make reports`, `lanes2` |
+| Static IR drop | 2.5% a rail | 1.21% (8.48 mV) at worst | sign-off, `lanes2` |
 | DRC, LVS, routing | clean | 0 DRC violations, LVS and routing pass | sign-off, `lanes2` |
 | SLVT share of cells | at most 25% | 1.6% | `make reports`, `lanes2` |
 | Power on the workload | | 132.8 mW at TT, 103 mW of it the macros' estimate | sign-off, `lanes2` |
@@ -70,7 +72,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys with
 |---|---|
 | `make ci` | The test command, run by `.ci/run`: unit benches, model tests, `signoff run --only lock,design,bench,mutants,coverage`, the bench logs replayed against the Python model, the flow through placement with its checks and their tests on broken copies, and `signoff run --early` on the placed database. About 35 minutes on this machine |
 | `make place` | Synthesis, floorplan, power grid, scan swap, placement and scan stitching under `build/flow/lanes2/` |
-| `make cts grt route eco final` | The later stages: clock tree, global route with the timing and transition repair, detailed route with the clock trunks lifted to M6 and M7, the repair on the routed database (`flow/eco.tcl`), final report and GDS |
+| `make cts grt route final` | The later stages: clock tree, global route with the timing and transition repair, detailed route with the clock trunk guides lifted to M6 and M7, final report and GDS |
+| `make eco` | Not part of the build: a repair on the routed database (`flow/eco.tcl`) that routes every net again; on the third layout it raised the pins over the transition limit from 13 to 25 |
 | `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off run, the clock report, the cell, clock-wire and timing reports, the gate-level simulations and the hand-off views. About two and a half hours |
 | `make clock-report`, `make reports`, `make gate-reset`, `make gate-scan`, `make handoff` | The parts of `make signoff` on their own |
 | `make clock-report-test`, `make reports-test`, `make gate-test` | The project's own scripts, each shown failing on a broken input |
@@ -113,12 +116,17 @@ Open, each in `signoff/pending` or `runs/`:
   netlists but fails there too.
 - The `rtl` comparison of the netlist with the RTL leaves 2,208 registers
   unproved, because the stock synthesis renames the bits of register arrays.
-- Transitions: 646 pins over the limit at the slow corner. The repair in
-  the global route stage works on estimated parasitics, and a repair stage
-  on the routed database did not route.
-- Clock trunks: 952 um of the `clk_core` trunk is on M2 to M5. The global
-  router keeps the clock layer range only on nets that reach no register
-  clock pin.
+- Transitions: 13 pins over the limit at the slow corner and 2 at the
+  typical and fast corners: four scan outputs whose buffers stand at the
+  chain tails far from their pins, three `cmd_data` outputs, three macro
+  clock leaves that drive two macros each, and three pins within 0.6 ps of
+  the limit. A repair on the routed database that routes every net again
+  (`make eco`) left 25, so it is not part of the build.
+- Clock trunks: 370 um of the `clk_core` trunk is on M2 to M5. The detailed
+  route stage lifts the trunk guides to M6 and M7, and the detailed router
+  still leaves them near pins.
+- Hold at the fast corner is met with 3.1 ps, which leaves little for a top
+  that times this block flat.
 - The macro clock lead of R8 was not built. Hold at the macro inputs is met
   with delay cells.
 - The design has one level, so flat timing across a hierarchy does not apply.
