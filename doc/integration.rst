@@ -86,7 +86,7 @@ Pins and supplies
 
 The south edge has no pins. On the west and east edges the pins lie between
 2 um above the south macro row (37.76 um from the die's south edge) and 2 um
-below the north edge, at least 0.25 um apart, so that the bottom 36 um of
+below the north edge, at least 0.25 um apart, so that the bottom 37.76 um of
 both edges carries none. The north-west pins lie within the west 30% of the
 north edge. The pin placer orders the pins within these spans; the placed
 order is in the hand-off LEF. Signal pins are on M4 (west and east) and M5

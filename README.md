@@ -104,8 +104,8 @@ when the content of their inputs changes.
 
 Closed: the specification, interface, integration notes and review table;
 the reference model; the RTL of every unit, now frozen; the testbench (15 of
-16 runs pass); the constraints by mode; the flow to GDS; a whole sign-off run
-in both modes; the gate-level reset and scan shift simulations, the SLVT, utilization,
+16 runs pass); the constraints by mode; the flow to GDS; whole sign-off runs
+in both modes, the last ending in SIGNOFF OPEN with every failure listed; the gate-level reset and scan shift simulations, the SLVT, utilization,
 clock and aging timing reports, and the hand-off views.
 
 Open, each in `signoff/pending` or `runs/`:
@@ -114,8 +114,9 @@ Open, each in `signoff/pending` or `runs/`:
   kilocycle). Because every run must pass first, `mutants` and `coverage`
   have not been judged, and `gatesim` passes every other run on both
   netlists but fails there too.
-- The `rtl` comparison of the netlist with the RTL leaves 2,208 registers
-  unproved, because the stock synthesis renames the bits of register arrays.
+- The `rtl` comparison of the final netlist with the RTL leaves 2,218 of
+  13,993 registers unproved, because the stock synthesis renames the bits of
+  register arrays and the registers that they feed are left unmatched.
 - Transitions: 13 pins over the limit at the slow corner and 2 at the
   typical and fast corners: four scan outputs whose buffers stand at the
   chain tails far from their pins, three `cmd_data` outputs, three macro
