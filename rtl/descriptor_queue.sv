@@ -70,14 +70,14 @@ module descriptor_queue (
   logic [3:0]   retire_after_next;
   logic [3:0]   occupancy_next;
 
-  logic [31:2]  argument_address [8];
-  logic [31:2]  count_address [8];
-  logic [31:3]  delta_address [8];
-  logic [15:0]  maximum_draws [8];
-  logic [7:0]   stride [8];
-  logic [7:0]   address_high [8];
-  logic [15:0]  draws [8];
-  logic [15:0]  entries [8];
+  logic [7:0][31:2] argument_address;
+  logic [7:0][31:2] count_address;
+  logic [7:0][31:3] delta_address;
+  logic [7:0][15:0] maximum_draws;
+  logic [7:0][7:0] stride;
+  logic [7:0][7:0] address_high;
+  logic [7:0][15:0] draws;
+  logic [7:0][15:0] entries;
   logic [7:0]   count_done;
   logic [7:0]   header_done;
 

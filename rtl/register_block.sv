@@ -74,7 +74,7 @@ module register_block #(
   logic        request_owned;
   logic [1:0]  command;
   logic [8:0]  command_data;
-  logic [31:0] reg_counter [COUNTERS];
+  logic [COUNTERS-1:0][31:0] reg_counter;
 
   logic        core_reset_sync;
   logic        linked_sync;
@@ -97,9 +97,9 @@ module register_block #(
   logic        read_error;
   logic        invalid_descriptor_event;
   logic        read_error_event;
-  logic [2:0]  counter_step [COUNTERS];
-  logic [31:0] core_counter [COUNTERS];
-  logic [31:0] core_snapshot [COUNTERS];
+  logic [COUNTERS-1:0][2:0] counter_step;
+  logic [COUNTERS-1:0][31:0] core_counter;
+  logic [COUNTERS-1:0][31:0] core_snapshot;
 
   // Core to register clock
 

@@ -39,7 +39,7 @@ module return_buffer (
   logic [1:0]   input_response;
   logic         input_last;
 
-  logic [11:0]  tag_memory [TAG_DEPTH];
+  logic [TAG_DEPTH-1:0][11:0] tag_memory;
   logic [6:0]   tag_write_pointer;
   logic [6:0]   tag_read_pointer;
   logic         tag_memory_empty;

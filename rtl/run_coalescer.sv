@@ -55,7 +55,7 @@ module run_coalescer #(
   } group_entry_t;
 
   group_entry_t                 incoming;
-  group_entry_t                 queue_entry [QUEUE_DEPTH];
+  group_entry_t [QUEUE_DEPTH-1:0] queue_entry;
   group_entry_t                 head;
   logic [3:0]                   queue_read_pointer;
   logic [3:0]                   queue_write_pointer;
