@@ -106,7 +106,7 @@ module fetch_sequencer #(
   logic [39:0]           planned_address;
   logic [3:0]            planned_length;
   logic [6:0]            planned_work;
-  logic [1:0]            planned_kind;
+  logic                  planned_delta;
   logic [2:0]            planned_slot;
   logic [7:0]            planned_room;
   logic [7:0]            planned_rate;
@@ -334,7 +334,7 @@ module fetch_sequencer #(
       planned_address <= {plan_high, burst_block, 5'd0};
       planned_length <= burst_beats[3:0];
       planned_work <= work_after;
-      planned_kind <= (phase == PHASE_DELTA) ? KIND_DELTA : KIND_ARGUMENT;
+      planned_delta <= phase == PHASE_DELTA;
       planned_slot <= plan_slot;
       planned_room <= 8'd128 - {3'd0, beats_after};
       planned_rate <= burst_rate;
@@ -357,14 +357,14 @@ module fetch_sequencer #(
                     && (units_outstanding <= window_threshold)
                     && (rate_units <= 8'(LANES))
                     && (fabric_beats <= 5'd1)
-                    && (planned_kind != KIND_ARGUMENT || drain_clear);
+                    && (planned_delta || drain_clear);
   assign commit = commit_lookahead || commit_data;
 
   assign request_address = commit_lookahead ? {lookahead_address_high, lookahead_address[31:5], 5'd0} : planned_address;
   assign request_length = commit_lookahead ? 4'd0 : planned_length;
 
   assign tag_valid = commit;
-  assign tag_kind = commit_lookahead ? (lookahead_header ? KIND_HEADER : KIND_COUNT) : planned_kind;
+  assign tag_kind = commit_lookahead ? (lookahead_header ? KIND_HEADER : KIND_COUNT) : (planned_delta ? KIND_DELTA : KIND_ARGUMENT);
   assign tag_slot = commit_lookahead ? lookahead_slot : planned_slot;
   assign tag_length = request_length;
   assign tag_offset = commit_lookahead ? lookahead_address[4:2] : 3'd0;
@@ -392,7 +392,7 @@ module fetch_sequencer #(
   assign drain_after_cycle = (drain_cycles != '0) ? drain_cycles - UNIT_WIDTH'(1) : '0;
 
   always_comb begin
-    if (commit_data && planned_kind == KIND_DELTA) begin
+    if (commit_data && planned_delta) begin
       drain_next = drain_after_cycle + {{(UNIT_WIDTH - 7){1'b0}}, planned_work} + {{(UNIT_WIDTH - 4){1'b0}}, planned_drain};
     end else if (drain_after_cycle > units_outstanding) begin
       drain_next = units_outstanding;

@@ -72,7 +72,8 @@ module register_block #(
   logic        reload_pending;
   logic        request;
   logic        request_owned;
-  logic [1:0]  command;
+  // Kept in its own two-bit encoding, so that the netlist keeps the register under its RTL name
+  (* fsm_encoding = "none" *) logic [1:0] command;
   logic [8:0]  command_data;
   logic [COUNTERS-1:0][31:0] reg_counter;
 
