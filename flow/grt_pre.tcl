@@ -13,12 +13,12 @@ rename ::repair_timing_helper ""
 proc ::repair_timing_helper {args} {
   ::conduit_repair_timing global_routing
   ::conduit_buffer_delay_cells
-  repair_design -slew_margin 10 -verbose
+  repair_design -slew_margin 20 -verbose
   ::conduit_read_view fast global_routing
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   ::conduit_read_view slow global_routing
   ::conduit_buffer_delay_cells
-  repair_design -slew_margin 10 -verbose
+  repair_design -slew_margin 20 -verbose
   report_worst_slack -max -digits 1
 
   # Repair setup that the buffering took, then hold once more
@@ -40,7 +40,7 @@ proc ::repair_timing_helper {args} {
     ::conduit_read_view slow global_routing
     puts "grt: legalised, round $round, [sta::max_slew_violation_count] pins over the transition limit"
     ::conduit_buffer_delay_cells
-    repair_design -slew_margin 10 -verbose
+    repair_design -slew_margin 20 -verbose
     ::conduit_read_view fast global_routing
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
     ::conduit_read_view slow global_routing
@@ -109,10 +109,12 @@ proc ::conduit_sta_pin {iterm} {
   error "grt: no timing pin for $name"
 }
 
-# Split the macro clock leaves that drive three or more macros
+# Split the macro clock leaves that drive two or more macros
 # In the first routed layout, each BUFx24 leaf that drove three or four macro clock pins was up to
-# 1.5 ps over the 50 ps clock transition limit at the slow corner. Such a leaf now hands its
-# furthest macro, with both of its clock pins where it has two, to a BUFx24 of its own.
+# 1.5 ps over the 50 ps clock transition limit at the slow corner, and in the third, leaves that
+# drove the four clock pins of two macros were up to 1.6 ps over the 80 ps limit at their outputs.
+# Such a leaf now hands its furthest macro, with both of its clock pins where it has two, to a
+# BUFx24 of its own.
 set block [ord::get_db_block]
 set split_nets {}
 foreach net [$block getNets] {
@@ -122,7 +124,7 @@ foreach net [$block getNets] {
       lappend macros [$iterm getInst]
     }
   }
-  if {[llength [lsort -unique $macros]] >= 3} {
+  if {[llength [lsort -unique $macros]] >= 2} {
     lappend split_nets [$net getName]
   }
 }
@@ -160,6 +162,133 @@ foreach net_name [lsort $split_nets] {
   insert_buffer -net [get_nets $net_name] -load_pins $pins -buffer_cell BUFx24_ASAP7_75t_L \
     -location $location -buffer_name ${net_name}_split -net_name ${net_name}_split
 }
+
+# Buffer the output ports whose driver stands far from the pin
+# In the third routed layout, scan_out[6] was driven from the tail of its chain 109 um from the
+# pin (0.121 ns at SS) and three cmd_data outputs from buffers 30 um below their pins (83 ps); the
+# repair of this stage left port nets as they were. A BUFx4 at the pin of each output port whose
+# driver is more than 20 um away leaves the long wire on a net inside the block, which the repair
+# below buffers, and drives only a short stub to the pin.
+set port_drive_count 0
+set core [$block getCoreArea]
+set inset [ord::microns_to_dbu 1]
+set far_limit [ord::microns_to_dbu 20]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq "" || [regexp {^TIE} [[[$driver getInst] getMaster] getName]]} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set box [$bterm getBBox]
+  set pin_x [$box xCenter]
+  set pin_y [$box yCenter]
+  set distance [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y)}]
+  if {$distance <= $far_limit} continue
+  set x [expr {min(max($pin_x, [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max($pin_y, [$core yMin] + $inset), [$core yMax] - $inset)}]
+  set name port_drive_$port_drive_count
+  incr port_drive_count
+  insert_buffer -net [get_nets [$net getName]] -load_pins [get_ports [$bterm getName]] \
+    -buffer_cell BUFx4_ASAP7_75t_L -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name $name -net_name $name
+  puts [format "grt: %s driven from %.1f um away, %s at the pin" [$bterm getName] \
+    [ord::dbu_to_microns $distance] $name]
+}
+puts "grt: buffered $port_drive_count output ports at their pins"
+
+# Buffer each clock port at its pin when its tree's roots stand far from it
+# In the fourth layout the clock tree stage placed the two root buffers of clk_core 52 and 69 um
+# below the pin, and the port drove that wire at 89.6 ps (80 ps limit) at SS. A BUFx24 at the pin
+# drives it instead; it delays every branch of the tree alike.
+set clock_drive_count 0
+foreach port_name {clk_core clk_reg} {
+  set bterm [$block findBTerm $port_name]
+  set net [$bterm getNet]
+  set box [$bterm getBBox]
+  set pin_x [$box xCenter]
+  set pin_y [$box yCenter]
+  set furthest 0
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    set furthest [expr {max($furthest, abs($x - $pin_x) + abs($y - $pin_y))}]
+  }
+  if {$furthest <= $far_limit} continue
+  set x [expr {min(max($pin_x, [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max($pin_y, [$core yMin] + $inset), [$core yMax] - $inset)}]
+  set name ${port_name}_port_drive
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx24_ASAP7_75t_L \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name $name
+  incr clock_drive_count
+  puts [format "grt: %s reaches its furthest root %.1f um from the pin, %s at the pin" $port_name \
+    [ord::dbu_to_microns $furthest] $name]
+}
+
+# Share a wide clock trunk net between its driver and a copy of it
+# In the fourth layout clknet_1_1_0_clk_core drove nine BUFx24 inputs over a 107 um span, and the
+# furthest reached 81.5 ps at SS. A trunk net whose driver is a clock buffer, with eight or more
+# buffer inputs over more than 80 um, gives the buffers on the far side of the driver to a copy of
+# the driver, fed from the same net and placed among them. Both halves keep one buffer level.
+set trunk_limit [ord::microns_to_dbu 80]
+set clone_count 0
+foreach net [$block getNets] {
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend sinks $iterm }
+  }
+  if {$driver eq "" || ![regexp {^(clkbuf|delaybuf)_} [[$driver getInst] getName]]} continue
+  if {[llength $sinks] < 8} continue
+  set points {}
+  set all_buffers 1
+  foreach iterm $sinks {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set all_buffers 0 }
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $x $y $iterm]
+  }
+  if {!$all_buffers} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set xs [lsort -integer [concat $driver_x [lmap p $points {lindex $p 0}]]]
+  set ys [lsort -integer [concat $driver_y [lmap p $points {lindex $p 1}]]]
+  set span [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+  if {$span <= $trunk_limit} continue
+  # The copy takes the sinks on the side of the driver, east or west, that reaches further
+  set points [lsort -integer -index 0 $points]
+  if {[lindex $points end 0] - $driver_x >= $driver_x - [lindex $points 0 0]} {
+    set moved [lmap p $points {if {[lindex $p 0] > $driver_x} {set p} else continue}]
+  } else {
+    set moved [lmap p $points {if {[lindex $p 0] < $driver_x} {set p} else continue}]
+  }
+  if {[llength $moved] < 2 || [llength $moved] == [llength $points]} continue
+  set sum_x 0
+  set sum_y 0
+  foreach p $moved { incr sum_x [lindex $p 0]; incr sum_y [lindex $p 1] }
+  set x [expr {$sum_x / [llength $moved]}]
+  set y [expr {$sum_y / [llength $moved]}]
+  set driver_inst [$driver getInst]
+  set input_net [[$driver_inst findITerm A] getNet]
+  set name [$driver_inst getName]_copy
+  set copy [odb::dbInst_create $block [$driver_inst getMaster] $name]
+  set copy_net [odb::dbNet_create $block [$net getName]_copy]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect $input_net
+  [$copy findITerm Y] connect $copy_net
+  foreach p $moved {
+    set iterm [lindex $p 2]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $copy setLocation [expr {$x - [[$copy getMaster] getWidth] / 2}] $y
+  $copy setPlacementStatus PLACED
+  incr clone_count
+  puts [format "grt: %s spans %.1f um over %d buffers, %d of them to %s at (%.1f, %.1f)" [$net getName] \
+    [ord::dbu_to_microns $span] [llength $points] [llength $moved] $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+puts "grt: $clock_drive_count clock ports buffered at their pins, $clone_count trunk nets shared with a copy"
+
 
 # Delay the clock of port registers that are far ahead of the mean arrival
 # Registers on port paths must lie within 5% of the period (62.5 ps) of the mean clock arrival at

@@ -382,3 +382,83 @@ scan flip-flops; ``make handoff`` wrote every view.
 
 .. image:: routed_lanes2_third.png
    :width: 600
+
+Fourth layout: register names kept, output ports buffered at their pins
+-----------------------------------------------------------------------
+
+Two RTL changes, each with its reason in its commit, took the ``rtl``
+comparison from failing to passing. The sign-off ``rtl`` check run on the
+synthesized netlist (a configuration that names ``1_synth.odb`` as the
+layout, kept under ``build/``) gave, in turn:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - RTL registers without a partner
+     - Registers unproved
+   * - c252d8a (third layout)
+     - 614
+     - 2,217 of 13,991
+   * - 26027ca, register arrays as packed vectors
+     - 3
+     - 1,467 of 14,234
+   * - 9745c33, ``command`` kept in its encoding, ``planned_kind`` as one bit
+     - 0
+     - 0 (16 of 44,787 compare points rest on the random runs)
+
+The bench gave the same results on each (15 of 16 items, ``stride20`` the
+listed miss), and the outline that 52% utilization gives is unchanged
+(die 217.296 x 137.430 um). Synthesis gives 83,241 cells (13,910
+flip-flops) against 82,898.
+
+The global route stage of this layout (``flow/grt_pre.tcl``) puts a BUFx4 at
+the pin of each output port whose driver stands more than 20 um away (54
+ports here, the scan outputs among them), splits every macro clock leaf
+that drives two macros or more (eight leaves), and repairs transitions with
+a 20% margin instead of 10%. The whole flow ran from synthesis on 8 threads:
+synthesis and floorplan about 4 minutes, placement and checks 880 s, clock
+tree 372 s, global route 1,746 s, detailed route and fill 2,970 s, final
+report and GDS 304 s. The tool's lines::
+
+   # clock tree stage, repair by corner
+   [INFO RSZ-0046] Found 4097 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 5067 hold buffers.
+   worst slack max 119.2
+   # global route stage
+   grt: buffered 54 output ports at their pins
+   [INFO RSZ-0038] Inserted 1482 buffers in 773 nets.
+   grt: legalised, round 2, 13 pins over the transition limit
+   worst slack max 63.3
+   # detailed route stage, peak memory 30.8 GB
+   drt: 247 clock trunk nets, 376 guides of 31 nets lifted to M6 and M7
+   [INFO DRT-0199]   Number of violations = 0.
+
+``signoff run signoff/conduit_icg.toml -j 6 --record --out build/signoff/full``
+on it gave::
+
+   OPEN  electrical   9 of 13 items passed
+           fail slew/func/SS: 6 pins over; worst clkbuf_regs_0_clk_core/A 0.09246 ns (at most 0.08), clkbuf_0_clk_core/A 0.09191 ns (at most 0.08)
+           fail slew/func/FF: 2 pins over; worst clkbuf_leaf_7_clk_core/A 0.08145 ns (at most 0.08), clkbuf_leaf_8_clk_core/A 0.08112 ns (at most 0.08)
+           (and the same two in mode shift)
+   FAIL  rtl          7 of 8 items passed
+           fail pending/*: nothing fails under the pending row conduit_icg:rtl: remove the row
+   PASS  slack, clocks, drc, lvs, routing, ir, power, equiv, crossings, structure, sdc, constrained, exceptions
+   OPEN  bench, coverage, mutants, gatesim (stride20, as before)
+   SIGNOFF FAIL conduit_icg (not signed off): 22 passed; failed: rtl; open: bench, coverage, mutants, gatesim, electrical
+
+The ``rtl`` comparison of the final netlist now passes, and its pending row
+was removed. No scan or ``cmd_data`` output is over the transition limit
+any more, and none at TT. The six pins over at SS are the clock port and
+the inputs of its two root buffers, which the clock tree stage of this run
+placed 52 and 69 um below the ``clk_core`` pin (``clk_core`` 89.6 ps,
+``clkbuf_0_clk_core/A`` 91.9 ps, ``clkbuf_regs_0_clk_core/A`` 92.5 ps), two
+leaf inputs on ``clknet_1_1_0_clk_core``, a trunk net that drives nine BUFx24
+inputs over a 107 um span (81.5 and 81.1 ps), and ``_127828_/B2`` at
+80.3 ps. Figures of the run: setup +87.6 ps at SS in ``func`` (+418.5 ps in
+``shift``), hold +8.3 ps at SS and +6.0 ps at FF, port registers within
+25.5 ps of the mean clock arrival, clock pin slew 21.6 ps, static drop 1.21%
+(8.46 mV), 132.3 mW, 514,860 um of wire. The clock-wire report
+(``scripts/clock_wires.tcl`` on this database) fails as before: 361 um of
+``clk_core`` trunk on M2 to M5, 91.7 um of it more than eight gcells from a
+pin.
