@@ -226,16 +226,26 @@ module descriptor_queue (
     end
   end
 
+  // The selected entries' addresses, taken whole before their low bits are used
+  logic [31:3] retire_delta_address;
+  logic [31:2] retire_argument_address;
+  logic [31:3] retire_next_delta_address;
+  logic [31:2] retire_next_argument_address;
+  assign retire_delta_address = delta_address[retire_pointer_next[2:0]];
+  assign retire_argument_address = argument_address[retire_pointer_next[2:0]];
+  assign retire_next_delta_address = delta_address[retire_after_next[2:0]];
+  assign retire_next_argument_address = argument_address[retire_after_next[2:0]];
+
   always_ff @(posedge clk) begin
     retire_entries <= entries[retire_pointer_next[2:0]];
     retire_draws <= draws[retire_pointer_next[2:0]];
-    retire_delta_slot <= delta_address[retire_pointer_next[2:0]][4:3] + 2'd1;
-    retire_argument_offset <= argument_address[retire_pointer_next[2:0]][4:2];
+    retire_delta_slot <= retire_delta_address[4:3] + 2'd1;
+    retire_argument_offset <= retire_argument_address[4:2];
     retire_stride <= stride[retire_pointer_next[2:0]];
     retire_next_entries <= entries[retire_after_next[2:0]];
     retire_next_draws <= draws[retire_after_next[2:0]];
-    retire_next_delta_slot <= delta_address[retire_after_next[2:0]][4:3] + 2'd1;
-    retire_next_argument_offset <= argument_address[retire_after_next[2:0]][4:2];
+    retire_next_delta_slot <= retire_next_delta_address[4:3] + 2'd1;
+    retire_next_argument_offset <= retire_next_argument_address[4:2];
     retire_next_stride <= stride[retire_after_next[2:0]];
   end
 
