@@ -149,3 +149,23 @@ dash means that the run did not reach the stage that gives the figure.
      - 0
      - 877 cells added
      - `signoff_lanes2.rst`
+   * - ``lanes2`` fourth layout, register names kept, output ports buffered at their pins
+     - 988eefc (RTL 9745c33)
+     - GDS, sign-off FAIL on the stale ``rtl`` pending row only (6 pins over the transition limit at SS, listed)
+     - +87.6 (sign-off)
+     - 0
+     - +6.0 (sign-off, fast corner)
+     - 0
+     - 0
+     - 13,519 (standard cells)
+     - `signoff_lanes2.rst`
+   * - ``lanes2`` fifth layout, clock ports buffered, wide trunk shared
+     - 988eefc (RTL 9745c33)
+     - GDS, sign-off with ``electrical`` and ``rtl`` passing; open: bench, coverage, mutants, gatesim
+     - +87.4 (sign-off)
+     - 0
+     - +5.7 (sign-off, fast corner)
+     - 0
+     - 0
+     - 13,529 (standard cells)
+     - `signoff_lanes2.rst`

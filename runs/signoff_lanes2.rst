@@ -462,3 +462,86 @@ inputs over a 107 um span (81.5 and 81.1 ps), and ``_127828_/B2`` at
 (``scripts/clock_wires.tcl`` on this database) fails as before: 361 um of
 ``clk_core`` trunk on M2 to M5, 91.7 um of it more than eight gcells from a
 pin.
+
+Fifth layout: clock ports buffered at their pins, wide trunk shared
+-------------------------------------------------------------------
+
+The fifth layout starts from the clock tree database of the fourth (same RTL
+9745c33, same placement and tree) and runs the global route stage again with
+two more fixes of commit 988eefc: a BUFx24 at the pin of each clock port whose
+roots stand more than 20 um away (``clk_core`` 69.6 um, ``clk_reg``
+33.6 um), and a copy of the driver of each clock trunk net that drives eight
+or more buffers over more than 80 um (``clknet_1_1_0_clk_core``: seven of its
+nine buffers to ``clkbuf_1_1_0_clk_core_copy``). ``make grt`` took 1,445 s,
+detailed route and fill 2,736 s, final report and GDS 313 s. The tool's
+lines::
+
+   # global route stage
+   grt: clknet_1_1_0_clk_core spans 107.1 um over 9 buffers, 7 of them to clkbuf_1_1_0_clk_core_copy at (158.0, 115.1)
+   [INFO RSZ-0032] Inserted 961 hold buffers.
+   [INFO RSZ-0038] Inserted 1480 buffers in 773 nets.
+   grt: legalised, round 2, 2 pins over the transition limit
+   worst slack max 65.8
+   # detailed route stage, 45.4 minutes, peak memory 31.5 GB
+   drt: 250 clock trunk nets, 346 guides of 31 nets lifted to M6 and M7
+   [INFO DRT-0199]   Number of violations = 0.
+   # final report
+   max slew violation count 0
+   worst slack max 90.59
+
+``signoff run signoff/conduit_icg.toml -j 8 --record --out build/signoff/full``
+on it gave::
+
+   FAIL  electrical   13 of 14 items passed
+           fail pending/*: nothing fails under the pending row conduit_icg:electrical: remove the row
+   PASS  rtl          7 of 7 items passed
+           note: not a full proof: 16 of 44787 compare points rest on 20000 random cycles (u_run_coalescer.queue_entry[1100], ...)
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  drc, lvs, routing, ir, power, equiv, crossings, structure, sdc, constrained, exceptions, macros, corners, parasitics
+   OPEN  bench, coverage, mutants, gatesim (stride20, as before)
+   SIGNOFF FAIL conduit_icg (not signed off): 23 passed; failed: electrical; open: bench, coverage, mutants, gatesim
+
+No pin is over the transition limit at any corner in either mode, so the
+electrical pending row was removed; with it gone, the only failures are the
+four checks that the ``stride20`` miss holds back. Figures of the run: setup
++87.4 ps at SS in ``func`` (+420.2 ps in ``shift``), hold +15.9 ps at SS,
++14.1 ps at TT and +5.7 ps at FF, port registers within 40.9 ps of the mean
+clock arrival (limit 62.5 ps), clock skew 58.1 ps, clock pin slew 21.7 ps,
+static drop 1.21% (8.47 mV), 132.4 mW, 515,450 um of wire and 981,795 vias,
+99,249 placed cells (64.0% of the core with taps).
+
+The project's own scripts on this layout (``make clock-report reports
+gate-reset gate-scan handoff``): SLVT share 1.8% (1,807 of 99,249 counted
+cells); 52.4% utilization at the floorplan and 63.6% after routing; the
+clock-wire report fails with 368 um of ``clk_core`` trunk on M2 to M5
+against 6,244 um on M6 and M7, 92.6 um of it more than eight gcells from a
+pin, and 8.1 um of ``clk_reg`` trunk on M4 and M5; the aging timing report
+gives setup +87.4 ps and hold +15.9 ps in ``func`` at the slow corner and
+hold +5.7 ps at the fast corner, with no transition or capacitance
+violation; the clock report gives ``clk_core`` insertion of 145.6 to
+188.9 ps at the fast corner (232.7 to 290.7 ps at the slow), port registers
+within 27.3 ps (fast) and 40.9 ps (slow) of the mean, and a macro lead of
+-42.7 to +16.6 ps over the earliest driver at the fast corner (the split of
+the leaves at two macros delays the macros that it moves); the four-state
+reset simulation of the synthesized and final netlists and the scan shift
+simulation of the final netlist pass (8 chains); ``make handoff`` wrote every
+view.
+
+After this run, commit b523e9b rewrote two lines of ``descriptor_queue`` so that
+Icarus Verilog compiles the unit benches (the same logic: the selected
+address is taken whole before its low bits are used). The layout is of the
+RTL before that commit. ``signoff run signoff/conduit_icg.toml --only
+lock,design,bench,rtl,electrical --out build/signoff/fix`` on the committed
+RTL gave::
+
+   PASS  lock, design
+   OPEN  bench        15 of 16 items passed (stride20, as before)
+   PASS  electrical   13 of 13 items passed
+   PASS  rtl          7 of 7 items passed
+   SIGNOFF PARTIAL conduit_icg (not signed off): 4 passed; open: bench
+
+and ``make unit`` passes every unit bench again.
+
+.. image:: routed_lanes2_fifth.png
+   :width: 600

@@ -9,21 +9,22 @@ draw packets to the GPU front end. It is one flat ASAP7 block with 16 register
 file macros, built for 800 MHz at the slow corner under a 15-year aging
 derate.
 
-![Routed layout](runs/routed_lanes2_third.png)
+![Routed layout](runs/routed_lanes2_fifth.png)
 
 The block is **not signed off**. It has been laid out to GDS and a whole
-sign-off run has been made on three layouts (`runs/signoff_lanes2.rst`). The
-third ended in SIGNOFF OPEN: every failure is on the pending list, namely 13
-pins over the transition limit at the slow corner, the bench's culled-draw
-rate at stride 20 (which holds back coverage, mutants and the gate-level
-runs) and the RTL comparison. The open items are listed below and in
-`signoff/pending`.
+sign-off run has been made on five layouts (`runs/signoff_lanes2.rst`). On
+the fifth, every check of the layout passes: timing, transitions, clocks,
+DRC, LVS, IR drop, equivalence and the comparison of the final netlist with
+the RTL. What stays open is the bench's culled-draw rate at stride 20, which
+holds back coverage, mutants and the gate-level runs, and the project's own
+clock-wire check. The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
 Figures from the sign-off command come from the run named in the last column.
-`lanes2` is the third layout of the RTL of commit c252d8a, with the flow of
-commit 7497e51 through detailed routing.
+`lanes2` is the fifth layout, of the RTL of commit 9745c33 with the flow of
+commit 988eefc (`runs/signoff_lanes2.rst`). Bench figures are the same on the
+RTL of c252d8a and of every later commit.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
@@ -32,18 +33,19 @@ commit 7497e51 through detailed routing.
 | Culled draws cost no cycle (stride 20 bytes) | 1,000 draws a kilocycle | 860 (miss, listed) | bench `stride20`, c252d8a |
 | Short descriptors, 32 draws, stride 20 bytes | 950 draws a kilocycle | 969 | bench `short`, c252d8a |
 | State writes a cycle at L = 2 | L = 2 | 2.0 for runs, registers 16 apart and scattered | bench `delta_rates`, c252d8a |
-| Cells | about 50,000 planned | 82,898 after synthesis at L = 2 | `lanes2`, c252d8a |
-| Utilization at the floorplan | 52% | 52.3% | `lanes2_final`, c252d8a |
+| Cells | about 50,000 planned | 83,241 after synthesis at L = 2 (82,898 at c252d8a) | `lanes2`, 9745c33 |
+| Utilization at the floorplan | 52% | 52.4% | `make reports`, `lanes2` |
 | Outline | 1.6:1, long west to east | die 217.296 x 137.430 um, core 212.976 x 133.110 um | `lanes2`, c252d8a |
-| Setup slack, SS, OCV and aging | not negative | +88.2 ps (`func`), +665.8 ps (`shift`) | sign-off, `lanes2` |
-| Hold slack, SS and FF | not negative | +10.2 ps (SS), +3.1 ps (FF) | sign-off, `lanes2` |
-| Transition, signal and clock nets | 80 ps and 50 ps at every corner | 13 pins over 80 ps at SS, 2 at TT and FF, worst `scan_out[6]` 120.6 ps (listed miss); clock pins pass, 25.1 ps at worst | sign-off, `lanes2` |
-| Port registers near the mean clock arrival | within 62.5 ps | 55.8 ps at SS | sign-off, `lanes2` |
-| Clock trunks on M6 and M7 | M6 and M7 only | `clk_core` 370 um on M2 to M5, 6,457 um on M6 and M7 (fail); `clk_reg` 5.2 um on M5 | `make reports`, `lanes2` |
-| Static IR drop | 2.5% a rail | 1.21% (8.48 mV) at worst | sign-off, `lanes2` |
+| Setup slack, SS, OCV and aging | not negative | +87.4 ps (`func`), +420.2 ps (`shift`) | sign-off, `lanes2` |
+| Hold slack, SS and FF | not negative | +15.9 ps (SS), +5.7 ps (FF) | sign-off, `lanes2` |
+| Transition, signal and clock nets | 80 ps and 50 ps at every corner | no pin over at any corner; clock pins 21.7 ps at worst | sign-off, `lanes2` |
+| Port registers near the mean clock arrival | within 62.5 ps | 40.9 ps at SS | sign-off, `lanes2` |
+| Clock trunks on M6 and M7 | M6 and M7 only | `clk_core` 368 um on M2 to M5, 6,244 um on M6 and M7 (fail); `clk_reg` 8.1 um on M4 and M5 | `make reports`, `lanes2` |
+| Static IR drop | 2.5% a rail | 1.21% (8.47 mV) at worst | sign-off, `lanes2` |
 | DRC, LVS, routing | clean | 0 DRC violations, LVS and routing pass | sign-off, `lanes2` |
-| SLVT share of cells | at most 25% | 1.6% | `make reports`, `lanes2` |
-| Power on the workload | | 132.8 mW at TT, 103 mW of it the macros' estimate | sign-off, `lanes2` |
+| SLVT share of cells | at most 25% | 1.8% | `make reports`, `lanes2` |
+| Power on the workload | | 132.4 mW at TT, 103 mW of it the macros' estimate | sign-off, `lanes2` |
+| RTL against the final netlist | every register proved | passes; 16 of 44,787 compare points rest on random runs | sign-off, `lanes2` |
 
 `FILTER_LANES` is 2. At 4 lanes the trial synthesis gave 87,253 cells and at 2
 lanes 74,250, so 2 is nearest the planned 50,000. No function was cut or
@@ -60,7 +62,14 @@ at that commit is fixed from here on.
 | Core | 212.976 | 133.110 | 28,349.2 |
 
 A later RTL change needs a reason from a report, a review or a failing test,
-written in its commit.
+written in its commit. The changes since the freeze, none of which changes
+function or the outline:
+
+| Commit | Change | Reason |
+|---|---|---|
+| 26027ca | Register arrays of four units declared as packed vectors | sign-off `rtl` report: synthesis renamed the arrays' bits, 614 RTL registers had no partner |
+| 9745c33 | `command` kept in its two-bit encoding, `planned_kind` stored as one bit | sign-off `rtl` report: three RTL registers still had no partner, 1,467 registers unproved |
+| b523e9b | Two addresses of `descriptor_queue` taken whole before their low bits are selected | failing test: Icarus Verilog rejects a part-select after a variable index into a packed array, which stopped the unit benches |
 
 ## Build and test
 
@@ -73,7 +82,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys with
 | `make ci` | The test command, run by `.ci/run`: unit benches, model tests, `signoff run --only lock,design,bench,mutants,coverage`, the bench logs replayed against the Python model, the flow through placement with its checks and their tests on broken copies, and `signoff run --early` on the placed database. About 35 minutes on this machine |
 | `make place` | Synthesis, floorplan, power grid, scan swap, placement and scan stitching under `build/flow/lanes2/` |
 | `make cts grt route final` | The later stages: clock tree, global route with the timing and transition repair, detailed route with the clock trunk guides lifted to M6 and M7, final report and GDS |
-| `make eco` | Not part of the build: a repair on the routed database (`flow/eco.tcl`) that routes every net again; on the third layout it raised the pins over the transition limit from 13 to 25 |
+| `make eco` | Not part of the build: a repair on the routed database (`flow/eco.tcl`) that routes every net again; on the third layout it raised the pins over the transition limit from 13 to 25, and the fifth layout needs no repair there |
 | `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off run, the clock report, the cell, clock-wire and timing reports, the gate-level simulations and the hand-off views. About two and a half hours |
 | `make clock-report`, `make reports`, `make gate-reset`, `make gate-scan`, `make handoff` | The parts of `make signoff` on their own |
 | `make clock-report-test`, `make reports-test`, `make gate-test` | The project's own scripts, each shown failing on a broken input |
@@ -103,10 +112,13 @@ when the content of their inputs changes.
 ## Status
 
 Closed: the specification, interface, integration notes and review table;
-the reference model; the RTL of every unit, now frozen; the testbench (15 of
-16 runs pass); the constraints by mode; the flow to GDS; whole sign-off runs
-in both modes, the last ending in SIGNOFF OPEN with every failure listed; the gate-level reset and scan shift simulations, the SLVT, utilization,
-clock and aging timing reports, and the hand-off views.
+the reference model; the RTL of every unit, frozen, with the three later
+changes above; the testbench (15 of 16 runs pass); the constraints by mode;
+the flow to GDS; whole sign-off runs in both modes, on the last of which
+every layout, timing and equivalence check passes, the RTL comparison and
+the transition limits included; the gate-level reset and scan shift
+simulations, the SLVT, utilization, clock and aging timing reports, and the
+hand-off views.
 
 Open, each in `signoff/pending` or `runs/`:
 
@@ -114,20 +126,21 @@ Open, each in `signoff/pending` or `runs/`:
   kilocycle). Because every run must pass first, `mutants` and `coverage`
   have not been judged, and `gatesim` passes every other run on both
   netlists but fails there too.
-- The `rtl` comparison of the final netlist with the RTL leaves 2,218 of
-  13,993 registers unproved, because the stock synthesis renames the bits of
-  register arrays and the registers that they feed are left unmatched.
-- Transitions: 13 pins over the limit at the slow corner and 2 at the
-  typical and fast corners: four scan outputs whose buffers stand at the
-  chain tails far from their pins, three `cmd_data` outputs, three macro
-  clock leaves that drive two macros each, and three pins within 0.6 ps of
-  the limit. A repair on the routed database that routes every net again
-  (`make eco`) left 25, so it is not part of the build.
-- Clock trunks: 370 um of the `clk_core` trunk is on M2 to M5. The detailed
-  route stage lifts the trunk guides to M6 and M7, and the detailed router
-  still leaves them near pins.
-- Hold at the fast corner is met with 3.1 ps, which leaves little for a top
+- The `stride20` miss comes from the requirements themselves, as far as
+  this design can tell: a cull is known only when its record arrives a round
+  trip after the read, so reads issued for one survivor a cycle bring a
+  random number of survivors, and no pacing keeps the filter's backlog both
+  above zero (no bubble) and within the few cycles that the 16-cycle latency
+  leaves. Letting reads run ahead on past culls took the worst latency to
+  28 to 30 cycles.
+- Clock trunks: 368 um of the `clk_core` trunk is on M2 to M5, most of it
+  within two gcells of a pin. The detailed route stage lifts the trunk guides
+  to M6 and M7, and the detailed router still leaves them near pins.
+- Hold at the fast corner is met with 5.7 ps, which leaves little for a top
   that times this block flat.
+- The layout is of the RTL of 9745c33. The later Icarus rewrite of two lines
+  of `descriptor_queue` is proved equal by the sign-off `rtl` check of the
+  layout against the committed RTL (`runs/signoff_lanes2.rst`).
 - The macro clock lead of R8 was not built. Hold at the macro inputs is met
   with delay cells.
 - The design has one level, so flat timing across a hierarchy does not apply.
