@@ -541,7 +541,15 @@ RTL gave::
    PASS  rtl          7 of 7 items passed
    SIGNOFF PARTIAL conduit_icg (not signed off): 4 passed; open: bench
 
-and ``make unit`` passes every unit bench again.
+and ``make unit`` passes every unit bench again. A whole run on the committed
+files, ``signoff run signoff/conduit_icg.toml -j 6 --out build/signoff/final``
+(the fifth layout, the RTL of this commit, the pending list without the
+electrical row), ended::
+
+   PASS  electrical, slack, clocks, corners, parasitics, drc, lvs, routing, ir, power, equiv, rtl, crossings, structure, sdc, constrained, exceptions, macros, placement, size, grid, design, lock, goals
+   PASS  record       23 of 23 items passed
+   OPEN  bench, coverage, mutants, gatesim (stride20, as before)
+   SIGNOFF OPEN conduit_icg (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, faults
 
 .. image:: routed_lanes2_fifth.png
    :width: 600

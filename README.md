@@ -15,7 +15,8 @@ The block is **not signed off**. It has been laid out to GDS and a whole
 sign-off run has been made on five layouts (`runs/signoff_lanes2.rst`). On
 the fifth, every check of the layout passes: timing, transitions, clocks,
 DRC, LVS, IR drop, equivalence and the comparison of the final netlist with
-the RTL. What stays open is the bench's culled-draw rate at stride 20, which
+the RTL; the whole run ends in SIGNOFF OPEN with 25 checks passed. What
+stays open is the bench's culled-draw rate at stride 20, which
 holds back coverage, mutants and the gate-level runs, and the project's own
 clock-wire check. The open items are listed below and in `signoff/pending`.
 
