@@ -120,14 +120,16 @@ FLOW_CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/repair_timing.tcl
 FLOW_GRT_INPUTS = flow/grt_pre.tcl
 FLOW_ROUTE_INPUTS = flow/drt_pre.tcl
 FLOW_ECO_INPUTS = flow/eco.tcl
+FLOW_ECO_SLEW_INPUTS = flow/eco_slew.tcl
 FLOW_FINAL_INPUTS = flow/final_report_pre.tcl
 
-.PHONY: cts grt route eco final
+.PHONY: cts grt route eco eco-slew final
 
 cts: $(FLOW_STAMPS)/cts.done
 grt: $(FLOW_STAMPS)/grt.done
 route: $(FLOW_STAMPS)/route.done
 eco: $(FLOW_STAMPS)/eco.done
+eco-slew: $(FLOW_STAMPS)/eco_slew.done
 final: $(FLOW_STAMPS)/final.done
 
 $(FLOW_STAMPS)/cts.key: $(FLOW_STAMPS)/place.key flow-force
@@ -146,7 +148,11 @@ $(FLOW_STAMPS)/eco.key: $(FLOW_STAMPS)/route.key flow-force
 	@cd $(PROJECT_ROOT) && { cat $<; sha256sum $(FLOW_ECO_INPUTS); } | sha256sum | cut -c1-64 > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-$(FLOW_STAMPS)/final.key: $(FLOW_STAMPS)/route.key flow-force
+$(FLOW_STAMPS)/eco_slew.key: $(FLOW_STAMPS)/route.key flow-force
+	@cd $(PROJECT_ROOT) && { cat $<; sha256sum $(FLOW_ECO_SLEW_INPUTS); } | sha256sum | cut -c1-64 > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(FLOW_STAMPS)/final.key: $(FLOW_STAMPS)/eco_slew.key flow-force
 	@cd $(PROJECT_ROOT) && { cat $<; sha256sum $(FLOW_FINAL_INPUTS); } | sha256sum | cut -c1-64 > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
@@ -160,11 +166,26 @@ $(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/grt.key $(FLOW_STAMPS)/cts.done
 	$(FLOW_LOCK) $(FLOW_TIME) grt $(FLOW_ORFS) do-5_1_grt
 	@cp $< $@
 
-# Detailed route, with the clock trunks lifted to M6 and M7 ahead of it, and fill
+# Detailed route, with the clock trunks lifted to M6 and M7 ahead of it
 # The hook is named here rather than in flow/config.mk, whose content keys every stage.
 $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.key $(FLOW_STAMPS)/grt.done
 	$(FLOW_LOCK) $(FLOW_TIME) route $(FLOW_ORFS) PRE_DETAIL_ROUTE_TCL=$(PROJECT_ROOT)/flow/drt_pre.tcl \
-	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  do-5_2_route
+	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_drt.odb
+	@cp $< $@
+
+# Transition fix on the routed database: size up the drivers of pins still over the limit on
+# the extracted parasitics and route their nets again among the routed ones (flow/eco_slew.tcl).
+# It reads the route stage's copy 5_2_route_drt.odb and writes 5_2_route.odb, so it can run again,
+# and fill follows it.
+$(FLOW_STAMPS)/eco_slew.done: $(FLOW_STAMPS)/eco_slew.key $(FLOW_STAMPS)/route.done
+	$(FLOW_LOCK) $(FLOW_TIME) eco_slew_plan $(FLOW_ORFS) ECO_STEP=plan run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_slew.tcl \
+	  RUN_LOG_NAME_STEM=5_2_eco_slew_plan
+	$(FLOW_LOCK) $(FLOW_TIME) eco_slew_route $(FLOW_ORFS) ECO_STEP=route run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_slew.tcl \
+	  RUN_LOG_NAME_STEM=5_2_eco_slew_route
+	$(FLOW_LOCK) $(FLOW_TIME) eco_slew_count $(FLOW_ORFS) ECO_STEP=count run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_slew.tcl \
+	  RUN_LOG_NAME_STEM=5_2_eco_slew_count
+	$(FLOW_LOCK) $(FLOW_TIME) fill $(FLOW_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	@cp $< $@
 
 # Repair on the routed database: extract, repair transitions, hold and setup, route every net again
@@ -181,7 +202,7 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.key $(FLOW_STAMPS)/route.done
 	@cp $< $@
 
 # Final database, report and GDS
-$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.key $(FLOW_STAMPS)/route.done
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.key $(FLOW_STAMPS)/eco_slew.done
 	$(FLOW_LOCK) $(FLOW_TIME) final $(FLOW_ORFS) clean_finish do-finish
 	$(FLOW_LOCK) $(FLOW_TIME) gds $(FLOW_ORFS) do-gds
 	@cp $< $@

@@ -553,3 +553,56 @@ electrical row), ended::
 
 .. image:: routed_lanes2_fifth.png
    :width: 600
+
+Clock trunks routed again
+-------------------------
+
+A trial on the fifth layout's ``5_2_route.odb``, with the script
+``runs/trials/trunk_reroute.tcl`` (not part of the build): every clock trunk
+net with wire on M2 to M5 more than one gcell pitch from all of its pins
+(152 nets) lost its wire and kept its lifted guides, and the detailed router
+routed the design again with the other nets' wires kept. It ran 3,566 s at
+four threads with a peak of 28 GiB, and every pass of the router covered the
+whole design::
+
+   reroute: 152 trunk nets leave M6 and M7 away from their pins
+   [INFO DRT-0199]   Number of violations = 596.
+   [INFO DRT-0199]   Number of violations = 200.
+   [INFO DRT-0199]   Number of violations = 189.
+   [INFO DRT-0199]   Number of violations = 0.
+
+``scripts/clock_wires.tcl`` on the result, against the fifth layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trunk wire off M6 and M7, gcell pitches from the nearest pin
+     - Fifth layout (um)
+     - Routed again (um)
+   * - 0 to 1 (pin access)
+     - 443.9
+     - 454.0
+   * - 1 to 2
+     - 97.8
+     - 113.9
+   * - 2 to 4
+     - 85.1
+     - 126.6
+   * - 4 to 8
+     - 100.8
+     - 98.2
+   * - over 8
+     - 92.6
+     - 92.0
+   * - Problems reported
+     - 298
+     - 337
+
+The router leaves the lifted guides at the same kind of places as before, so
+the trial was not taken into the flow. Global route leaves M6 at 9.35% and
+M7 at 1.46% of their capacity in the sixth layout's global route stage, so a
+shortage of tracks on M6 and M7 across the block does not explain it; local
+blockages near the pins were not examined. The longest piece,
+28.7 um of ``delaynet_4_clk_core`` on M5, runs north from the input of
+``clkbuf_leaf_22_clk_core``, which stands just north of the return buffer
+macros.

@@ -82,7 +82,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys with
 |---|---|
 | `make ci` | The test command, run by `.ci/run`: unit benches, model tests, `signoff run --only lock,design,bench,mutants,coverage`, the bench logs replayed against the Python model, the flow through placement with its checks and their tests on broken copies, and `signoff run --early` on the placed database. About 35 minutes on this machine |
 | `make place` | Synthesis, floorplan, power grid, scan swap, placement and scan stitching under `build/flow/lanes2/` |
-| `make cts grt route final` | The later stages: clock tree, global route with the timing and transition repair, detailed route with the clock trunk guides lifted to M6 and M7, final report and GDS |
+| `make cts grt route eco-slew final` | The later stages: clock tree, global route with the timing and transition repair, detailed route with the clock trunk guides lifted to M6 and M7, the transition fix on the routed database (`flow/eco_slew.tcl`: drivers of pins still over the limit on the extracted parasitics sized up, their nets routed again among the routed ones), final report and GDS |
 | `make eco` | Not part of the build: a repair on the routed database (`flow/eco.tcl`) that routes every net again; on the third layout it raised the pins over the transition limit from 13 to 25, and the fifth layout needs no repair there |
 | `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off run, the clock report, the cell, clock-wire and timing reports, the gate-level simulations and the hand-off views. About two and a half hours |
 | `make clock-report`, `make reports`, `make gate-reset`, `make gate-scan`, `make handoff` | The parts of `make signoff` on their own |
