@@ -139,7 +139,7 @@ c252d8a for the short-descriptor run), and the outcome of the layout run
      - minor
      - One clock gate for each 32 valid bits.
      - Sign-off clock transition check at every corner
-     - Passes, 21.7 ps at the worst clock pin (run ``lanes2``, fifth layout).
+     - Passes, 24.1 ps at the worst clock pin (run ``lanes2``, sixth layout).
    * - S1
      - A write is not forwarded to the group two behind it, which reads the
        bank on the edge that writes the word and gets unknown data.

@@ -169,3 +169,13 @@ dash means that the run did not reach the stage that gives the figure.
      - 0
      - 13,529 (standard cells)
      - `signoff_lanes2.rst`
+   * - ``lanes2`` sixth layout, committed RTL, transition fix on the routed database
+     - 4e7573f (RTL b523e9b)
+     - GDS, sign-off OPEN, every layout check passing; open: bench, coverage, mutants, gatesim
+     - +48.2 (sign-off)
+     - 0
+     - +5.5 (sign-off, fast corner)
+     - 0
+     - 0
+     - 13,484 (standard cells)
+     - `signoff_lanes2.rst`

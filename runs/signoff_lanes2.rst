@@ -1,5 +1,5 @@
 First layout to GDS and whole sign-off run (``lanes2``)
-=====================================================
+=======================================================
 
 The run ``lanes2`` took the RTL of commit c252d8a through every stage of the
 flow, from synthesis on a clean build folder, with the flow files of commit
@@ -606,3 +606,112 @@ blockages near the pins were not examined. The longest piece,
 28.7 um of ``delaynet_4_clk_core`` on M5, runs north from the input of
 ``clkbuf_leaf_22_clk_core``, which stands just north of the return buffer
 macros.
+
+Sixth layout: the committed RTL, with a transition fix on the routed database
+-----------------------------------------------------------------------------
+
+The sixth layout is the first of the RTL at its current commit (b523e9b and
+later, with the Icarus rewrite of ``descriptor_queue``), built from synthesis
+with ``make final`` and the flow of commit db80f2c. Synthesis gave 83,148
+cells (13,910 flip-flops); the outline is unchanged. Stage times: synthesis
+87 s, placement 781 s, clock tree 409 s, global route 2,401 s, detailed route
+3,008 s (peak 31.1 GB), final report 346 s. The tool's lines::
+
+   # global route stage
+   grt: clk_core reaches its furthest root 69.3 um from the pin, clk_core_port_drive at the pin
+   grt: 2 clock ports buffered at their pins, 0 trunk nets shared with a copy
+   grt: legalised, round 2, 0 pins over the transition limit
+   worst slack max 35.4
+   # detailed route stage
+   drt: 253 clock trunk nets, 338 guides of 31 nets lifted to M6 and M7
+   [INFO DRT-0199]   Number of violations = 0.
+
+``signoff run signoff/conduit_icg.toml -j 8 --out build/signoff/full`` on it
+(through ``make signoff``) ended::
+
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 1 pins over; worst _146381_/A2 0.08232 ns (at most 0.08)
+           fail slew/shift/SS: 1 pins over; worst _146381_/A2 0.08232 ns (at most 0.08)
+   FAIL  record       22 of 23 items passed
+           fail setup_slack_ns: 0.048318, recorded as 0.08743 (within 0.025)
+   SIGNOFF FAIL conduit_icg (not signed off): 23 passed; failed: electrical, record; open: bench, coverage, mutants, gatesim
+
+Every other check passed as on the fifth layout. The pin is the only load of
+``net42575``, a 36 um net from ``place42576`` (BUFx2) at (111.1, 49.7) to
+``_146381_`` at (110.5, 85.3); global route had left it under the limit with
+its 20% margin on estimated parasitics. Setup at SS in ``func`` is +48.3 ps
+against +87.4 ps on the fifth layout, which the ``record`` check compares
+with the recorded figure. ``make signoff`` was stopped in its gate-level
+reset simulation; the project's own scripts are reported below for the
+layout after the fix.
+
+The fix is the stage ``make eco-slew`` (``flow/eco_slew.tcl``), which sizes
+up the driver on the extracted parasitics and routes its nets again among
+the routed ones. Two versions failed before the committed one:
+
+- one session that extracted, resized, removed and replaced the fill cells and
+  routed the filled database (``5_route.odb``): the detailed router reported
+  ``checkConnectivity break`` on 9,944 nets that the stage had not touched and
+  crashed with a segmentation fault after 1,317 s;
+- the same session on the database before fill: 1,765,736 violations at 70% of
+  the router's first pass and 36 GB of memory, stopped.
+
+The committed stage extracts and plans in one session, routes in a second
+that reads the database again and extracts nothing, and counts in a third,
+all before fill. Its lines::
+
+   eco_slew: routed, slow view: 1 pins over the transition limit
+   eco_slew:   _146381_/A2 82.3 ps (limit 80.0 ps)
+   eco_slew: place42576 on net42575 as BUFx3_ASAP7_75t_L, worst pin at 0.756 of its limit
+   eco_slew: 1 cells resized, wires of 2 nets deleted: _078504_ net42575
+   [INFO DRT-0199]   Number of violations = 417.
+   [INFO DRT-0199]   Number of violations = 416.
+   [INFO DRT-0199]   Number of violations = 416.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+   eco_slew: rerouted, slow view: 0 pins over the transition limit
+   eco_slew: rerouted, fast view: 0 pins over the transition limit
+   worst slack max 48.2
+
+The cell kept its place; the route session took 2,190 s at eight threads
+(peak 30.0 GB, every pass of the router over the whole block).
+
+After the fix, ``make signoff`` (stage ``final`` and the whole sign-off run
+``signoff run signoff/conduit_icg.toml -j 8 --out build/signoff/full``, then
+the project's own scripts) gave::
+
+   PASS  electrical   13 of 13 items passed
+   PASS  rtl          7 of 7 items passed
+           note: not a full proof: 16 of 44787 compare points rest on 20000 random cycles (u_run_coalescer.queue_entry[1100], ...)
+   FAIL  record       22 of 23 items passed
+           fail setup_slack_ns: 0.048196, recorded as 0.08743 (within 0.025)
+   SIGNOFF FAIL conduit_icg (not signed off): 24 passed; failed: record; open: bench, coverage, mutants, gatesim
+
+and ``signoff run signoff/conduit_icg.toml -j 8 --record --out
+build/signoff/final``, which writes ``runs/signoff.csv``, ended::
+
+   SIGNOFF OPEN conduit_icg (not signed off): 24 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures of the run: setup +48.2 ps at SS in ``func`` (+662.6 ps in
+``shift``), hold +15.1 ps at SS, +14.5 ps at TT and +5.5 ps at FF, port
+registers within 30.8 ps of the mean clock arrival, clock skew 66.3 ps, clock
+pin slew 24.1 ps, static drop 1.56% (10.94 mV), 132.5 mW, 510,528 um of wire
+and 979,054 vias, 98,886 placed cells (63.9% of the core with taps).
+
+The project's own scripts on this layout: SLVT share 1.9% (1,843 of 98,886
+counted cells); 52.4% utilization at the floorplan and 63.4% after routing;
+the clock-wire report fails with 433 problems: 508 um of ``clk_core`` trunk
+on M2 to M5 more than one gcell pitch from a pin (58.4 um of it more than
+eight) against 6,117 um on M6 and M7, and no ``clk_reg`` trunk off M6 and
+M7; the aging timing report gives setup +48.2 ps and hold +15.1 ps in
+``func`` at the slow corner and hold +5.5 ps at the fast corner, with no
+transition or capacitance violation; the clock report gives ``clk_core``
+insertion of 147.9 to 191.4 ps at the fast corner (237.7 to 303.9 ps at the
+slow), port registers within 19.9 ps (fast) and 30.8 ps (slow) of the mean,
+and a macro lead of -43.3 to +24.3 ps over the earliest driver at the fast
+corner; the four-state reset simulation of the synthesized and final
+netlists and the scan shift simulation of the final netlist pass (8 chains);
+``make handoff`` wrote every view.
+
+.. image:: routed_lanes2_sixth.png
+   :width: 600
