@@ -10,6 +10,19 @@
 # (M3, M5), which keeps the route's shape, and each pin's gcell gets guides on every layer from M1
 # to M7, so that the via stack at the pin reaches the lifted route. The detailed router routes
 # within the guides.
+#
+# Widen the trunk guides on M6 and M7 across their run
+# A gcell is 0.57 um, narrower than the power straps: a VDD and VSS pair takes 0.672 um of M6 and
+# 1.248 um of M7. In the seventh layout's first route, the trunk wire left on M4 and M5 far from
+# the pins lay under the straps: the lower-layer routes that the global router gave these nets ran
+# in gcell rows and columns that the M6 and M7 straps cover, a lifted guide there had no free
+# track, and the detailed router went back down to M4 or M5. The longest such pieces (M5 at x =
+# 91.068, 58.428, 37.020 and 69.324 um, M4 at y = 89.196 and 40.572 um) all lie within a strap
+# of flow/pdn.tcl. Every trunk guide on M6 (horizontal) now reaches three gcells (1.71 um) up and
+# down, and every one on M7 (vertical) three gcells left and right, which clears a strap pair. M6
+# and M7 carry about 9% and 1.5% of their capacity at global route, so the wider guides take no
+# tracks that signals need.
+set ::conduit_trunk_widen 3
 
 proc ::conduit_trunk_nets {} {
   set block [ord::get_db_block]
@@ -87,9 +100,6 @@ proc ::conduit_lift_trunk {net} {
     lappend kept [list [dict get $lift $layer] $rect]
     incr moved
   }
-  if {!$moved} {
-    return 0
-  }
   foreach guide [$net getGuides] {
     odb::dbGuide_destroy $guide
   }
@@ -102,8 +112,16 @@ proc ::conduit_lift_trunk {net} {
       dict set made [list $layer $rect] 1
     }
   }
+  set reach_x [expr {$::conduit_trunk_widen * ([lindex $xs 1] - [lindex $xs 0])}]
+  set reach_y [expr {$::conduit_trunk_widen * ([lindex $ys 1] - [lindex $ys 0])}]
   foreach entry [dict keys $made] {
     lassign $entry layer rect
+    lassign $rect x0 y0 x1 y1
+    if {$layer eq "M6"} {
+      set rect [list $x0 [expr {max([$die yMin], $y0 - $reach_y)}] $x1 [expr {min([$die yMax], $y1 + $reach_y)}]]
+    } elseif {$layer eq "M7"} {
+      set rect [list [expr {max([$die xMin], $x0 - $reach_x)}] $y0 [expr {min([$die xMax], $x1 + $reach_x)}] $y1]
+    }
     set tech_layer [$tech findLayer $layer]
     set via_layer [expr {$layer eq "M7" ? $tech_layer : [$tech findRoutingLayer [expr {[$tech_layer getRoutingLevel] + 1}]]}]
     lassign $rect x0 y0 x1 y1
@@ -132,4 +150,4 @@ foreach net $trunks {
     incr lifted_guides $moved
   }
 }
-puts "drt: [llength $trunks] clock trunk nets, $lifted_guides guides of $lifted_nets nets lifted to M6 and M7"
+puts "drt: [llength $trunks] clock trunk nets, $lifted_guides guides of $lifted_nets nets lifted to M6 and M7, every trunk guide on M6 and M7 widened by $::conduit_trunk_widen gcells"

@@ -715,3 +715,69 @@ netlists and the scan shift simulation of the final netlist pass (8 chains);
 
 .. image:: routed_lanes2_sixth.png
    :width: 600
+
+Seventh layout: trunk guides widened past the power straps
+----------------------------------------------------------
+
+The build folder of the sixth layout was not kept, so ``make signoff`` was
+started again from synthesis on the committed files (RTL b523e9b, flow
+aad22b8). Synthesis gave 13,910 flip-flops as before, and the synthesis report
+counts 83,164 cells against the 83,148 recorded for the sixth layout. The
+global route stage ended with the same lines as the sixth layout's
+(``worst slack max 35.4``; ``drt: 253 clock trunk nets, 338 guides of 31
+nets lifted to M6 and M7``), and its detailed route took 3,767 s with no
+violation. That run was stopped in the transition fix stage, and this
+database was kept only for the probe below.
+
+``runs/trials/trunk_probe.tcl`` on its ``5_2_route_drt.odb`` (before the
+transition fix) read where the trunk wire off M6 and M7 lies. A gcell is
+0.57 um, narrower than a pair of power straps (0.672 um on M6, 1.248 um on
+M7). None of the 291 pieces more than one gcell from a pin lay inside a guide
+of its own layer. Of the 177.8 um more than four gcells from a pin, 147.0 um
+lay in gcells that a strap of the layer its guide had been lifted to (M7 for
+M3 and M5, M6 for M2 and M4) crosses; the longest pieces (M5 at x = 91.068,
+58.428, 37.020 and 69.324 um, M4 at y = 89.196 and 40.572 um) lie within a
+strap of ``flow/pdn.tcl``. The global router had given most trunk nets M6 and
+M7 guides already (only 31 of 253 nets had guides to lift), in gcell rows and
+columns that a strap covers, so the detailed router found no free track in
+the guide and went down to M4 or M5.
+
+``flow/drt_pre.tcl`` now widens every trunk guide on M6 three gcells
+(1.71 um) up and down, and every one on M7 three gcells left and right, which
+clears a strap pair. The detailed route of the same global route then took
+3,319 s at eight threads (peak 31.7 GB) and ended with no violation, 510,539
+um of wire and 978,484 vias. ``scripts/clock_wires.tcl`` on the two
+``5_2_route_drt.odb`` databases, before the transition fix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_core`` trunk wire off M6 and M7, gcell pitches from the nearest pin
+     - Guides as before (um)
+     - Guides widened (um)
+   * - 0 to 1 (pin access)
+     - 447.8
+     - 512.5
+   * - 1 to 2
+     - 104.9
+     - 122.1
+   * - 2 to 4
+     - 79.9
+     - 68.8
+   * - 4 to 8
+     - 119.3
+     - 12.3
+   * - over 8
+     - 58.4
+     - 10.6
+   * - On M6 and M7
+     - 6,252.6
+     - 6,415.7
+   * - Problems reported
+     - 291
+     - 245
+
+The wire more than four gcells from a pin fell from 177.7 um to 22.9 um. The
+check still fails: what is left lies mostly one to four gcells from a pin,
+where the router comes down from M6 or M7 beside the pin and runs on M3 or M5
+to it, and ``clk_reg`` now has 0.5 um on M5 beyond pin access (none before).
