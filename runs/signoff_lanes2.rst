@@ -721,8 +721,9 @@ Seventh layout: trunk guides widened past the power straps
 
 The build folder of the sixth layout was not kept, so ``make signoff`` was
 started again from synthesis on the committed files (RTL b523e9b, flow
-aad22b8). Synthesis gave 13,910 flip-flops as before, and the synthesis report
-counts 83,164 cells against the 83,148 recorded for the sixth layout. The
+aad22b8). Synthesis gave 83,148 cells and 13,910 flip-flops, as for the
+sixth layout (sign-off's count; the flow's own synthesis report counts
+83,164). The
 global route stage ended with the same lines as the sixth layout's
 (``worst slack max 35.4``; ``drt: 253 clock trunk nets, 338 guides of 31
 nets lifted to M6 and M7``), and its detailed route took 3,767 s with no
@@ -781,3 +782,73 @@ The wire more than four gcells from a pin fell from 177.7 um to 22.9 um. The
 check still fails: what is left lies mostly one to four gcells from a pin,
 where the router comes down from M6 or M7 beside the pin and runs on M3 or M5
 to it, and ``clk_reg`` now has 0.5 um on M5 beyond pin access (none before).
+
+The transition fix stage then found the same pin as on the sixth layout and
+made the same fix; its router passes again covered the whole block (2,116 s)::
+
+   eco_slew: routed, slow view: 1 pins over the transition limit
+   eco_slew:   _146381_/A2 82.4 ps (limit 80.0 ps)
+   eco_slew: place42576 on net42575 as BUFx3_ASAP7_75t_L, worst pin at 0.757 of its limit
+   [INFO DRT-0199]   Number of violations = 430.
+   [INFO DRT-0199]   Number of violations = 428.
+   [INFO DRT-0199]   Number of violations = 428.
+   [INFO DRT-0199]   Number of violations = 0.
+   eco_slew: rerouted, slow view: 0 pins over the transition limit
+   eco_slew: rerouted, fast view: 0 pins over the transition limit
+   worst slack max 52.4
+
+Those passes moved clock trunk wire again. ``scripts/clock_wires.tcl`` on the
+final database (``make reports``) fails with 427 problems: 391.4 um of
+``clk_core`` trunk on M2 to M5 more than one gcell from a pin (170.4 um one
+to two gcells, 167.9 um two to four, 45.4 um four to eight, 10.6 um over
+eight) against 6,254.3 um on M6 and M7, and 2.9 um of ``clk_reg`` trunk on M4
+and M5. The sixth layout's final database had 508 um (433 problems). The
+widened guides therefore hold at detailed route, and the wire far from pins
+stays low after the fix stage, but the fix stage's whole-block passes undo
+part of the gain near pins. A fix stage that routes only the resized nets and
+leaves the trunks alone was not written.
+
+``make signoff`` (stage ``final`` 411 s, then ``signoff run
+signoff/conduit_icg.toml -j 8 --out build/signoff/full`` and the project's own
+scripts) ended::
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  rtl          7 of 7 items passed
+           note: not a full proof: 16 of 44787 compare points rest on 20000 random cycles (u_run_coalescer.queue_entry[1100], ...)
+   PASS  record       23 of 23 items passed
+   SIGNOFF OPEN conduit_icg (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and ``signoff run signoff/conduit_icg.toml -j 8 --record --out
+build/signoff/final``, which writes ``runs/signoff.csv``, ended::
+
+   SIGNOFF OPEN conduit_icg (not signed off): 24 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures of the run: setup +52.2 ps at SS in ``func`` (+662.5 ps in
+``shift``), hold +13.7 ps at SS, +10.6 ps at TT and +1.8 ps at FF, port
+registers within 31.7 ps of the mean clock arrival, clock skew 66.2 ps, clock
+pin slew 23.9 ps, static drop 1.56% (10.94 mV), 132.6 mW, 510,562 um of wire
+and 978,507 vias, 98,886 placed cells (63.9% of the core with taps).
+
+Hold at the fast corner is +1.8 ps against +5.5 ps on the sixth layout. The
+worst hold path is a scan link in both modes, from
+``u_state_filter.f0_draw_arguments[7]`` (clock at 165.1 ps through
+``clkbuf_6_12_0``) to ``u_record_aligner.lane_value[63]/SI`` (clock at
+196.7 ps through ``clkbuf_6_9_0``), with 14.2 ps of reconvergence credit and
+8.0 ps of uncertainty (``timing_func_fast.txt`` of ``make reports``).
+
+The project's own scripts on this layout: SLVT share 1.9% (1,843 of 98,886
+counted cells); 52.4% utilization at the floorplan and 63.4% after routing;
+the clock-wire report fails as above; the aging timing report gives setup
++52.2 ps and hold +13.7 ps in ``func`` at the slow corner and hold +1.8 ps at
+the fast corner, with no transition or capacitance violation; the clock
+report gives ``clk_core`` insertion of 148.7 to 193.4 ps at the fast corner
+(238.8 to 304.9 ps at the slow), port registers within 20.6 ps (fast) and
+31.7 ps (slow) of the mean, and a macro lead of -43.6 to +24.6 ps over the
+earliest driver at the fast corner; the four-state reset simulation of the
+synthesized and final netlists and the scan shift simulation of the final
+netlist pass (8 chains); ``make handoff`` wrote every view.
+
+.. image:: routed_lanes2_seventh.png
+   :width: 600

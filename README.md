@@ -9,14 +9,14 @@ draw packets to the GPU front end. It is one flat ASAP7 block with 16 register
 file macros, built for 800 MHz at the slow corner under a 15-year aging
 derate.
 
-![Routed layout](runs/routed_lanes2_sixth.png)
+![Routed layout](runs/routed_lanes2_seventh.png)
 
 The block is **not signed off**. It has been laid out to GDS and a whole
-sign-off run has been made on six layouts (`runs/signoff_lanes2.rst`). On
-the sixth, the first of the committed RTL, every check of the layout passes:
+sign-off run has been made on seven layouts (`runs/signoff_lanes2.rst`). On
+the seventh, of the committed RTL and flow, every check of the layout passes:
 timing, transitions, clocks, DRC, LVS, IR drop, equivalence and the
 comparison of the final netlist with the RTL; the whole run ends in SIGNOFF
-OPEN with 24 checks passed. What
+OPEN with 25 checks passed. What
 stays open is the bench's culled-draw rate at stride 20, which
 holds back coverage, mutants and the gate-level runs, and the project's own
 clock-wire check. The open items are listed below and in `signoff/pending`.
@@ -24,9 +24,10 @@ clock-wire check. The open items are listed below and in `signoff/pending`.
 ## Targets and results
 
 Figures from the sign-off command come from the run named in the last column.
-`lanes2` is the sixth layout, of the RTL of commit b523e9b (unchanged since)
-with the flow of commit 4e7573f (`runs/signoff_lanes2.rst`), and its sign-off
-run is `signoff run signoff/conduit_icg.toml -j 8 --record` on it. Bench
+`lanes2` is the seventh layout, of the RTL of commit b523e9b (unchanged since)
+with the flow of commit cb87838 (`runs/signoff_lanes2.rst`), built by `make
+signoff` from synthesis, and its sign-off run is `signoff run
+signoff/conduit_icg.toml -j 8 --record` on it. Bench
 figures are the same on the RTL of c252d8a and of every later commit.
 
 | Target | Specification | Measured | Run and commit |
@@ -39,15 +40,15 @@ figures are the same on the RTL of c252d8a and of every later commit.
 | Cells | about 50,000 planned | 83,148 after synthesis at L = 2 (82,898 at c252d8a) | `lanes2`, b523e9b |
 | Utilization at the floorplan | 52% | 52.4% | `make reports`, `lanes2` |
 | Outline | 1.6:1, long west to east | die 217.296 x 137.430 um, core 212.976 x 133.110 um | `lanes2`, c252d8a |
-| Setup slack, SS, OCV and aging | not negative | +48.2 ps (`func`), +662.6 ps (`shift`) | sign-off, `lanes2` |
-| Hold slack, SS and FF | not negative | +15.1 ps (SS), +5.5 ps (FF) | sign-off, `lanes2` |
-| Transition, signal and clock nets | 80 ps and 50 ps at every corner | no pin over at any corner after `make eco-slew` (one at 82.3 ps before it); clock pins 24.1 ps at worst | sign-off, `lanes2` |
-| Port registers near the mean clock arrival | within 62.5 ps | 30.8 ps at SS | sign-off, `lanes2` |
-| Clock trunks on M6 and M7 | M6 and M7 only | `clk_core` 508 um on M2 to M5 beyond pin access, 6,117 um on M6 and M7 (fail); `clk_reg` none off M6 and M7 | `make reports`, `lanes2` |
+| Setup slack, SS, OCV and aging | not negative | +52.2 ps (`func`), +662.5 ps (`shift`) | sign-off, `lanes2` |
+| Hold slack, SS and FF | not negative | +13.7 ps (SS), +1.8 ps (FF) | sign-off, `lanes2` |
+| Transition, signal and clock nets | 80 ps and 50 ps at every corner | no pin over at any corner after `make eco-slew` (one at 82.4 ps before it); clock pins 23.9 ps at worst | sign-off, `lanes2` |
+| Port registers near the mean clock arrival | within 62.5 ps | 31.7 ps at SS | sign-off, `lanes2` |
+| Clock trunks on M6 and M7 | M6 and M7 only | `clk_core` 391 um on M2 to M5 beyond pin access, 6,254 um on M6 and M7 (fail); `clk_reg` 2.9 um on M4 and M5 | `make reports`, `lanes2` |
 | Static IR drop | 2.5% a rail | 1.56% (10.94 mV) at worst | sign-off, `lanes2` |
 | DRC, LVS, routing | clean | 0 DRC violations, LVS and routing pass | sign-off, `lanes2` |
 | SLVT share of cells | at most 25% | 1.9% | `make reports`, `lanes2` |
-| Power on the workload | | 132.5 mW at TT, 103 mW of it the macros' estimate | sign-off, `lanes2` |
+| Power on the workload | | 132.6 mW at TT, 103 mW of it the macros' estimate | sign-off, `lanes2` |
 | RTL against the final netlist | every register proved | passes; 16 of 44,787 compare points rest on random runs | sign-off, `lanes2` |
 
 `FILTER_LANES` is 2. At 4 lanes the trial synthesis gave 87,253 cells and at 2
@@ -66,7 +67,7 @@ at that commit is fixed from here on.
 
 A later RTL change needs a reason from a report, a review or a failing test,
 written in its commit. The changes since the freeze, none of which changes
-function or the outline, are all in the sixth layout:
+function or the outline, are all in the sixth and seventh layouts:
 
 | Commit | Change | Reason |
 |---|---|---|
@@ -84,7 +85,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys with
 |---|---|
 | `make ci` | The test command, run by `.ci/run`: unit benches, model tests, `signoff run --only lock,design,bench,mutants,coverage`, the bench logs replayed against the Python model, the flow through placement with its checks and their tests on broken copies, and `signoff run --early` on the placed database. About 35 minutes on this machine |
 | `make place` | Synthesis, floorplan, power grid, scan swap, placement and scan stitching under `build/flow/lanes2/` |
-| `make cts grt route eco-slew final` | The later stages: clock tree, global route with the timing and transition repair, detailed route with the clock trunk guides lifted to M6 and M7, the transition fix on the routed database (`flow/eco_slew.tcl`: drivers of pins still over the limit on the extracted parasitics sized up, their nets routed again among the routed ones), final report and GDS |
+| `make cts grt route eco-slew final` | The later stages: clock tree, global route with the timing and transition repair, detailed route with the clock trunk guides lifted to M6 and M7 and widened past the power straps, the transition fix on the routed database (`flow/eco_slew.tcl`: drivers of pins still over the limit on the extracted parasitics sized up, their nets routed again among the routed ones), final report and GDS |
 | `make eco` | Not part of the build: a repair on the routed database (`flow/eco.tcl`) that routes every net again; on the third layout it raised the pins over the transition limit from 13 to 25; `make eco-slew` in the build routes only the nets of the cells that it resizes |
 | `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off run, the clock report, the cell, clock-wire and timing reports, the gate-level simulations and the hand-off views. About three and a half hours |
 | `make clock-report`, `make reports`, `make gate-reset`, `make gate-scan`, `make handoff` | The parts of `make signoff` on their own |
@@ -136,17 +137,22 @@ Open, each in `signoff/pending` or `runs/`:
   above zero (no bubble) and within the few cycles that the 16-cycle latency
   leaves. Letting reads run ahead on past culls took the worst latency to
   28 to 30 cycles.
-- Clock trunks: 508 um of the `clk_core` trunk is on M2 to M5 beyond one
-  gcell of a pin (455 um more within it), most of it within four gcells of a
-  pin. The detailed route stage lifts the trunk guides to M6 and M7, and the
-  detailed router still leaves them near pins; routing the trunk nets again
-  on a routed database left more wire off M6 and M7
+- Clock trunks: 391 um of the `clk_core` trunk is on M2 to M5 beyond one
+  gcell of a pin (513 um more within it), most of it within four gcells of a
+  pin, and 2.9 um of the `clk_reg` trunk. The detailed route stage lifts the
+  trunk guides to M6 and M7 and widens them past the power straps, which
+  left 213 um at detailed route (23 um more than four gcells from a pin,
+  against 178 um with one-gcell guides); the detailed router still comes down
+  beside pins, and the transition fix stage, whose router passes cover the
+  whole block, moves trunk wire again. Routing the trunk nets again on a
+  routed database left more wire off M6 and M7
   (`runs/trials/trunk_reroute.tcl`).
-- Hold at the fast corner is met with 5.5 ps, which leaves little for a top
-  that times this block flat.
-- Setup at SS is +48.2 ps on the sixth layout against +87.4 ps on the fifth;
-  the flow is the same, and the rewrite of two lines of `descriptor_queue`
-  gives a new synthesis and so a new placement, tree and routing, so about
+- Hold at the fast corner is met with 1.8 ps (5.5 ps on the sixth layout),
+  on a scan link between two clock leaves 31.6 ps apart, which leaves nothing
+  for a top that times this block flat.
+- Setup at SS is +52.2 ps on the seventh layout, +48.2 ps on the sixth and
+  +87.4 ps on the fifth; the rewrite of two lines of `descriptor_queue`
+  gave a new synthesis and so a new placement, tree and routing, so about
   40 ps of the margin moves from one build to the next.
 - The macro clock lead of R8 was not built. Hold at the macro inputs is met
   with delay cells.
