@@ -6,14 +6,24 @@
 # three sessions:
 # - ECO_STEP = plan extracts the parasitics with the kit's extraction rules, lists the pins over
 #   the transition limit with the slow and with the fast view's constraints, and for each such
-#   pin sizes up the driver of the pin's net, one drive strength at a time within the driver's own
-#   cell family, until every pin of the net is within ECO_SLEW_SHARE (90%) of its limit in the slow
-#   view. It writes the sizes as a plan (5_2_eco_slew_plan.tcl) and no database.
-# - ECO_STEP = route reads the database again, applies the plan, places the resized cells with
-#   every other cell held, deletes the wires of the nets on the resized cells, and lets the
-#   detailed router route those nets among the routed ones, within their global route guides. It
-#   writes 5_2_route.odb, which the fill step reads. With an empty plan it writes the database
-#   through unchanged.
+#   pin first tries the driver of the pin's net in a faster threshold voltage at the same drive
+#   strength (LVT to SLVT, say), whose layout differs only in its implant layers, and then sizes up
+#   the driver, one drive strength at a time within its own cell family, until every pin of the
+#   net is within a share of its limit in the slow view. The share is ECO_SLEW_SWAP_SHARE (95%) for
+#   a swap, which keeps the wire that was extracted, so that the share covers only the difference
+#   between this extraction and sign-off's (82.3 ps here against 82.32 ps in sign-off on the one
+#   pin over the limit in the sixth layout, runs/signoff_lanes2.rst), and ECO_SLEW_SHARE (90%) for
+#   a resize, whose net is routed again. It writes the swaps and sizes as a plan
+#   (5_2_eco_slew_plan.tcl) and no database.
+# - ECO_STEP = route reads the database again and applies the plan. A threshold voltage swap
+#   changes the master in place (dbInst swapMaster), after checking that both masters have the
+#   same size and the same pin shapes, so the routing stays as it is. When the plan also resizes
+#   cells, it places the resized cells with every other cell held, deletes the wires of the nets
+#   on them, and lets the detailed router route those nets among the routed ones, within their
+#   global route guides; the router's passes then cover the whole block and move other wires too,
+#   the clock trunks among them (391 um of clk_core trunk wire off M6 and M7 after such a pass in
+#   the seventh layout, against 213 um before it). It writes 5_2_route.odb, which the fill step
+#   reads. With an empty plan, or one of swaps alone, no wire is routed again.
 # - ECO_STEP = count extracts the new routing and lists the pins over the limit again, with the
 #   worst setup slack in the slow view.
 # Extraction and routing are kept apart, and the work is done before fill, because of two failed
@@ -39,6 +49,7 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 set block [ord::get_db_block]
 set share [expr {[info exists ::env(ECO_SLEW_SHARE)] ? $::env(ECO_SLEW_SHARE) : 0.9}]
+set swap_share [expr {[info exists ::env(ECO_SLEW_SWAP_SHARE)] ? $::env(ECO_SLEW_SWAP_SHARE) : 0.95}]
 
 # Read a corner's constraints, keeping the annotated parasitics
 proc ::eco_view {role} {
@@ -123,6 +134,45 @@ proc ::eco_larger {master_name} {
   return [dict keys $order]
 }
 
+# Cells of the same family and drive strength in a faster threshold voltage, fastest last, with
+# the same outline, leaving out barred cells. ASAP7 orders its flavours R, L, SL from slow to fast.
+proc ::eco_faster_vt {master_name} {
+  if {![regexp {^(.+_ASAP7_75t_)(R|L|SL)$} $master_name -> stem flavour]} {
+    error "eco_slew: cannot read the threshold voltage of $master_name"
+  }
+  set order {R L SL}
+  set from [lsearch $order $flavour]
+  set old [[ord::get_db] findMaster $master_name]
+  set names {}
+  foreach next [lrange $order [expr {$from + 1}] end] {
+    set name "$stem$next"
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} continue
+    set cell [get_lib_cells -quiet "*/$name"]
+    if {![llength $cell] || [get_property [lindex $cell 0] dont_use]} continue
+    if {[$master getWidth] != [$old getWidth] || [$master getHeight] != [$old getHeight]} continue
+    lappend names $name
+  }
+  return $names
+}
+
+# Pin shapes of a master, by terminal name, as a sorted list of layer and box
+proc ::eco_pin_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        set layer [$geometry getTechLayer]
+        lappend boxes [list [expr {$layer eq "NULL" ? "-" : [$layer getName]}] \
+          [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]]
+      }
+    }
+    lappend shapes [list [$mterm getName] [lsort $boxes]]
+  }
+  return [lsort -index 0 $shapes]
+}
+
 # Worst slew over limit on the pins of a net, in the current view, from the net's own check
 proc ::eco_net_ratio {net_name} {
   sta::redirect_string_begin
@@ -139,7 +189,7 @@ if {$step eq "plan"} {
   ::eco_extract $::env(RESULTS_DIR)/5_2_eco_slew_routed.spef
   set over [::eco_count "routed"]
   set plan [open $plan_file w]
-  puts $plan "# Sizes for the transition fix, written by flow/eco_slew.tcl (ECO_STEP = plan)"
+  puts $plan "# Threshold voltage swaps and sizes for the transition fix, written by flow/eco_slew.tcl (ECO_STEP = plan)"
   set resized {}
   foreach pin $over {
     lassign [::eco_driver $pin] driver net
@@ -147,6 +197,21 @@ if {$step eq "plan"} {
     set inst [$block findInst $driver]
     set start [[$inst getMaster] getName]
     set done 0
+    foreach candidate [::eco_faster_vt $start] {
+      replace_cell $driver $candidate
+      set ratio [::eco_net_ratio $net]
+      puts [format "eco_slew: %s on %s as %s in place, worst pin at %.3f of its limit" $driver $net $candidate $ratio]
+      if {$ratio <= $swap_share} {
+        set done 1
+        break
+      }
+    }
+    if {$done} {
+      dict set resized $driver 1
+      puts $plan [list eco_swap $driver $start [[$inst getMaster] getName]]
+      continue
+    }
+    replace_cell $driver $start
     foreach candidate [::eco_larger $start] {
       replace_cell $driver $candidate
       set ratio [::eco_net_ratio $net]
@@ -165,14 +230,14 @@ if {$step eq "plan"} {
     puts $plan [list eco_resize $driver $start [[$inst getMaster] getName]]
   }
   close $plan
-  puts "eco_slew: plan of [dict size $resized] resized cells in $plan_file"
+  puts "eco_slew: plan of [dict size $resized] swapped or resized cells in $plan_file"
   exit
 }
 
 # Count: extract the new routing and list again
 if {$step eq "count"} {
   ::eco_extract $::env(RESULTS_DIR)/5_2_eco_slew_rerouted.spef
-  set left [::eco_count "rerouted"]
+  set left [::eco_count "after the fix"]
   report_worst_slack -max -digits 1
   if {[llength $left]} {
     puts "eco_slew: [llength $left] pins still over the transition limit: $left"
@@ -182,6 +247,27 @@ if {$step eq "count"} {
 
 # Route: apply the plan
 set resized {}
+set swapped {}
+proc eco_swap {driver from to} {
+  set inst [[ord::get_db_block] findInst $driver]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} {
+    error "eco_slew: the plan swaps $driver from $from, which the database does not hold"
+  }
+  set old [$inst getMaster]
+  set new [[ord::get_db] findMaster $to]
+  if {$new eq "NULL"} {
+    error "eco_slew: no master $to"
+  }
+  if {[$new getWidth] != [$old getWidth] || [$new getHeight] != [$old getHeight] || \
+      [::eco_pin_shapes $new] ne [::eco_pin_shapes $old]} {
+    error "eco_slew: $to differs from $from in outline or pin shapes, so $driver cannot be swapped in place"
+  }
+  if {![$inst swapMaster $new]} {
+    error "eco_slew: swapMaster of $driver to $to failed"
+  }
+  dict set ::swapped $driver [list $from $to]
+  puts "eco_slew: $driver swapped in place from $from to $to"
+}
 proc eco_resize {driver from to} {
   set inst [[ord::get_db_block] findInst $driver]
   if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} {
@@ -195,7 +281,11 @@ if {![file isfile $plan_file]} {
 }
 source $plan_file
 if {![dict size $resized]} {
-  puts "eco_slew: empty plan, database written through"
+  if {[dict size $swapped]} {
+    puts "eco_slew: [dict size $swapped] cells swapped in place, no wire routed again"
+  } else {
+    puts "eco_slew: empty plan, database written through"
+  }
   orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
   exit
 }

@@ -174,8 +174,9 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.key $(FLOW_STAMPS)/grt.done
 	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_drt.odb
 	@cp $< $@
 
-# Transition fix on the routed database: size up the drivers of pins still over the limit on
-# the extracted parasitics and route their nets again among the routed ones (flow/eco_slew.tcl).
+# Transition fix on the routed database: swap the drivers of pins still over the limit on the
+# extracted parasitics to a faster threshold voltage in place, which keeps every wire, or else size
+# them up and route their nets again among the routed ones (flow/eco_slew.tcl).
 # It reads the route stage's copy 5_2_route_drt.odb and writes 5_2_route.odb, so it can run again,
 # and fill follows it.
 $(FLOW_STAMPS)/eco_slew.done: $(FLOW_STAMPS)/eco_slew.key $(FLOW_STAMPS)/route.done
