@@ -116,7 +116,7 @@ c252d8a for the short-descriptor run), and the outcome of the layout run
      - Open. The tree builder balances the macro clock pins with the
        registers, and the lead was not built. Hold at the macro inputs is met
        with delay cells, and sign-off hold at the fast corner passes (run
-       ``lanes2``, seventh layout: +1.8 ps, on a scan link).
+       ``lanes2``, eighth layout: +1.8 ps, on a scan link).
    * - R9
      - The latency table counted stages, not edges, and showed four spare
        cycles where there were fewer.
@@ -139,7 +139,7 @@ c252d8a for the short-descriptor run), and the outcome of the layout run
      - minor
      - One clock gate for each 32 valid bits.
      - Sign-off clock transition check at every corner
-     - Passes, 23.9 ps at the worst clock pin (run ``lanes2``, seventh layout).
+     - Passes, 23.9 ps at the worst clock pin (run ``lanes2``, eighth layout).
    * - S1
      - A write is not forwarded to the group two behind it, which reads the
        bank on the edge that writes the word and gets unknown data.

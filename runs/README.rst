@@ -189,3 +189,13 @@ dash means that the run did not reach the stage that gives the figure.
      - 0
      - 13,484 (standard cells)
      - `signoff_lanes2.rst`
+   * - ``lanes2`` eighth layout, transition fix by a threshold voltage swap in place
+     - d4af998 (RTL b523e9b)
+     - GDS, sign-off OPEN, every layout check passing; open: bench, coverage, mutants, gatesim
+     - +52.7 (sign-off)
+     - 0
+     - +1.8 (sign-off, fast corner)
+     - 0
+     - 0
+     - 13,484 (standard cells)
+     - `signoff_lanes2.rst`

@@ -16,7 +16,7 @@ conduit_icg,hold_slack_ns,0.001825
 conduit_icg,max_delays_ns,1.25
 conduit_icg,period_ns,1.25
 conduit_icg,power_mw,132.553
-conduit_icg,setup_slack_ns,0.052222
+conduit_icg,setup_slack_ns,0.052741
 conduit_icg,synth_cells,83148
 conduit_icg,timed_endpoints,59004
-conduit_icg,wire_length_um,510562
+conduit_icg,wire_length_um,510539

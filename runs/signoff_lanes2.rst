@@ -852,3 +852,100 @@ netlist pass (8 chains); ``make handoff`` wrote every view.
 
 .. image:: routed_lanes2_seventh.png
    :width: 600
+
+Eighth layout: the transition fix swaps the driver in place
+-----------------------------------------------------------
+
+The seventh layout's transition fix resized one buffer and then let the
+detailed router route its two nets again, and the router's passes covered
+the whole block and moved clock trunk wire (213 um of ``clk_core`` trunk off
+M6 and M7 beyond pin access before the fix, 391 um after it). The fix stage
+(``flow/eco_slew.tcl``) now first tries the driver in a faster threshold
+voltage at the same drive strength. In ASAP7 the LVT and SLVT layouts of a
+cell differ only in their implant layers (``BUFx2`` in the kit's L and SL
+LEFs: the same outline and pin shapes; only ``LVTN``/``LVTP`` against
+``SLVTN``/``SLVTP`` in the obstructions), so the stage swaps the master in
+place after checking that the outline and pin shapes agree, and no wire is
+routed again. A swap is taken when every pin of the net is within 95% of its
+limit on the extraction that the plan read; a resize, whose net is routed
+again, still needs 90%. The 95% covers the difference between the flow's
+extraction and sign-off's, which on the sixth layout's one pin over the
+limit was 82.3 ps against 82.32 ps. The shape check was run on the kit's
+LEFs in a scratch session: ``BUFx2`` L against SL and ``INVx2`` L against SL
+agree, ``BUFx2`` against ``BUFx3`` does not.
+
+Only the fix stage and what follows it changed: the stamps of synthesis to
+detailed route are keyed by content, so the seventh layout's
+``5_2_route_drt.odb`` (flow cb87838) was the input. ``make eco-slew``
+(plan 165 s, fix 11 s, count 177 s) ended::
+
+   eco_slew: routed, slow view: 1 pins over the transition limit
+   eco_slew:   _146381_/A2 82.4 ps (limit 80.0 ps)
+   eco_slew: place42576 on net42575 as BUFx2_ASAP7_75t_SL in place, worst pin at 0.905 of its limit
+   eco_slew: place42576 swapped in place from BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_SL
+   eco_slew: 1 cells swapped in place, no wire routed again
+   eco_slew: after the fix, slow view: 0 pins over the transition limit
+   eco_slew: after the fix, fast view: 0 pins over the transition limit
+   worst slack max 52.2
+
+A first run of the same stage, before the count's label was changed from
+"rerouted", gave the same lines. The stage took 6 minutes against 41 on the
+seventh layout.
+
+``make signoff`` from the fix stage (``final`` 399 s, then ``signoff run
+signoff/conduit_icg.toml -j 8 --out build/signoff/full`` and the project's
+own scripts) ended::
+
+   PASS  electrical   13 of 13 items passed, 248 s
+   PASS  slack        36 of 36 items passed, 251 s
+   PASS  drc          3 of 3 items passed, 909 s
+   PASS  rtl          7 of 7 items passed, 1006 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF OPEN conduit_icg (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and ``signoff run signoff/conduit_icg.toml -j 8 --record --out
+build/signoff/final``, which writes ``runs/signoff.csv``, ended::
+
+   SIGNOFF OPEN conduit_icg (not signed off): 24 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures of the run: setup +52.7 ps at SS in ``func`` (+662.5 ps in
+``shift``), hold +13.9 ps at SS, +10.6 ps at TT and +1.8 ps at FF (the same
+scan link as on the seventh layout), port registers within 31.4 ps of the
+mean clock arrival, clock skew 66.0 ps, clock pin slew 23.9 ps, static drop
+1.56% (10.94 mV), 132.6 mW, 510,539 um of wire and 978,484 vias (the
+detailed route's own figures), 98,886 placed cells.
+
+``scripts/clock_wires.tcl`` on the final database (``make reports``) still
+fails, with 245 problems against 427: 213.4 um of ``clk_core`` trunk on M2 to
+M5 more than one gcell from a pin (122.1 um one to two gcells, 68.8 um two to
+four, 12.3 um four to eight, 10.6 um over eight, counted over both clocks)
+against 6,415.7 um on M6 and M7, and 0.5 um of ``clk_reg`` trunk on M5. These
+are the detailed route's figures, now kept to the end.
+
+A probe of where the remaining pieces start (a scratch script on this final
+database, not kept) counted the trunk nets' pins and whether wire more than
+one gcell from the pin leaves it: 211 of 1,446 pins have such wire. A pin
+under an M6 or M7 strap has it a little more often, but most such pins lie
+under no strap, so moving the tree's buffers off the straps would not clear
+the check. Pins of the 138 trunk nets with the tree builder's non-default
+rule (double spacing) have it at 98 of 472 pins (21%), pins of the 115 nets
+without it at 113 of 974 (12%). Of the 291 pieces more than one gcell from a
+pin that ``runs/trials/trunk_probe.tcl`` listed on the seventh layout's
+detailed route, 107 lay in no guide of their net and the rest in gcells
+whose guides were on other layers only, so the detailed router leaves the
+guides near pins, and guides alone cannot hold the wire there.
+
+The project's own scripts on this layout: SLVT share 1.9% (1,844 of 98,886
+counted cells); 52.4% utilization at the floorplan and 63.4% after routing;
+the aging timing report gives setup +52.7 ps and hold +13.9 ps in ``func``
+at the slow corner and hold +1.8 ps at the fast corner, with no transition
+or capacitance violation; the clock report gives ``clk_core`` insertion of
+148.1 to 192.8 ps at the fast corner (238.1 to 304.0 ps at the slow), port
+registers within 20.4 ps (fast) and 31.4 ps (slow) of the mean, and a macro
+lead of -43.8 to +24.4 ps over the earliest driver at the fast corner; the
+four-state reset simulation of the synthesized and final netlists and the
+scan shift simulation of the final netlist pass (8 chains); ``make
+handoff`` wrote every view.
+
+.. image:: routed_lanes2_eighth.png
+   :width: 600

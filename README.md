@@ -9,11 +9,11 @@ draw packets to the GPU front end. It is one flat ASAP7 block with 16 register
 file macros, built for 800 MHz at the slow corner under a 15-year aging
 derate.
 
-![Routed layout](runs/routed_lanes2_seventh.png)
+![Routed layout](runs/routed_lanes2_eighth.png)
 
 The block is **not signed off**. It has been laid out to GDS and a whole
-sign-off run has been made on seven layouts (`runs/signoff_lanes2.rst`). On
-the seventh, of the committed RTL and flow, every check of the layout passes:
+sign-off run has been made on eight layouts (`runs/signoff_lanes2.rst`). On
+the eighth, of the committed RTL and flow, every check of the layout passes:
 timing, transitions, clocks, DRC, LVS, IR drop, equivalence and the
 comparison of the final netlist with the RTL; the whole run ends in SIGNOFF
 OPEN with 25 checks passed. What
@@ -24,9 +24,11 @@ clock-wire check. The open items are listed below and in `signoff/pending`.
 ## Targets and results
 
 Figures from the sign-off command come from the run named in the last column.
-`lanes2` is the seventh layout, of the RTL of commit b523e9b (unchanged since)
-with the flow of commit cb87838 (`runs/signoff_lanes2.rst`), built by `make
-signoff` from synthesis, and its sign-off run is `signoff run
+`lanes2` is the eighth layout, of the RTL of commit b523e9b (unchanged since)
+with the flow of commit d4af998 (`runs/signoff_lanes2.rst`), built by `make
+signoff`: its stages from synthesis to detailed route are those of the
+seventh layout (flow cb87838, whose inputs to those stages are unchanged), and
+its transition fix and later stages ran on the flow of d4af998. Its sign-off run is `signoff run
 signoff/conduit_icg.toml -j 8 --record` on it. Bench
 figures are the same on the RTL of c252d8a and of every later commit.
 
@@ -40,11 +42,11 @@ figures are the same on the RTL of c252d8a and of every later commit.
 | Cells | about 50,000 planned | 83,148 after synthesis at L = 2 (82,898 at c252d8a) | `lanes2`, b523e9b |
 | Utilization at the floorplan | 52% | 52.4% | `make reports`, `lanes2` |
 | Outline | 1.6:1, long west to east | die 217.296 x 137.430 um, core 212.976 x 133.110 um | `lanes2`, c252d8a |
-| Setup slack, SS, OCV and aging | not negative | +52.2 ps (`func`), +662.5 ps (`shift`) | sign-off, `lanes2` |
-| Hold slack, SS and FF | not negative | +13.7 ps (SS), +1.8 ps (FF) | sign-off, `lanes2` |
-| Transition, signal and clock nets | 80 ps and 50 ps at every corner | no pin over at any corner after `make eco-slew` (one at 82.4 ps before it); clock pins 23.9 ps at worst | sign-off, `lanes2` |
-| Port registers near the mean clock arrival | within 62.5 ps | 31.7 ps at SS | sign-off, `lanes2` |
-| Clock trunks on M6 and M7 | M6 and M7 only | `clk_core` 391 um on M2 to M5 beyond pin access, 6,254 um on M6 and M7 (fail); `clk_reg` 2.9 um on M4 and M5 | `make reports`, `lanes2` |
+| Setup slack, SS, OCV and aging | not negative | +52.7 ps (`func`), +662.5 ps (`shift`) | sign-off, `lanes2` |
+| Hold slack, SS and FF | not negative | +13.9 ps (SS), +1.8 ps (FF) | sign-off, `lanes2` |
+| Transition, signal and clock nets | 80 ps and 50 ps at every corner | no pin over at any corner after `make eco-slew` (one at 82.4 ps before it, its driver swapped to SLVT in place); clock pins 23.9 ps at worst | sign-off, `lanes2` |
+| Port registers near the mean clock arrival | within 62.5 ps | 31.4 ps at SS | sign-off, `lanes2` |
+| Clock trunks on M6 and M7 | M6 and M7 only | `clk_core` 213 um on M2 to M5 beyond pin access, 6,416 um on M6 and M7 (fail); `clk_reg` 0.5 um on M5 | `make reports`, `lanes2` |
 | Static IR drop | 2.5% a rail | 1.56% (10.94 mV) at worst | sign-off, `lanes2` |
 | DRC, LVS, routing | clean | 0 DRC violations, LVS and routing pass | sign-off, `lanes2` |
 | SLVT share of cells | at most 25% | 1.9% | `make reports`, `lanes2` |
@@ -67,7 +69,7 @@ at that commit is fixed from here on.
 
 A later RTL change needs a reason from a report, a review or a failing test,
 written in its commit. The changes since the freeze, none of which changes
-function or the outline, are all in the sixth and seventh layouts:
+function or the outline, are all in the sixth, seventh and eighth layouts:
 
 | Commit | Change | Reason |
 |---|---|---|
@@ -85,9 +87,9 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys with
 |---|---|
 | `make ci` | The test command, run by `.ci/run`: unit benches, model tests, `signoff run --only lock,design,bench,mutants,coverage`, the bench logs replayed against the Python model, the flow through placement with its checks and their tests on broken copies, and `signoff run --early` on the placed database. About 35 minutes on this machine |
 | `make place` | Synthesis, floorplan, power grid, scan swap, placement and scan stitching under `build/flow/lanes2/` |
-| `make cts grt route eco-slew final` | The later stages: clock tree, global route with the timing and transition repair, detailed route with the clock trunk guides lifted to M6 and M7 and widened past the power straps, the transition fix on the routed database (`flow/eco_slew.tcl`: drivers of pins still over the limit on the extracted parasitics sized up, their nets routed again among the routed ones), final report and GDS |
-| `make eco` | Not part of the build: a repair on the routed database (`flow/eco.tcl`) that routes every net again; on the third layout it raised the pins over the transition limit from 13 to 25; `make eco-slew` in the build routes only the nets of the cells that it resizes |
-| `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off run, the clock report, the cell, clock-wire and timing reports, the gate-level simulations and the hand-off views. About three and a half hours |
+| `make cts grt route eco-slew final` | The later stages: clock tree, global route with the timing and transition repair, detailed route with the clock trunk guides lifted to M6 and M7 and widened past the power straps, the transition fix on the routed database (`flow/eco_slew.tcl`: drivers of pins still over the limit on the extracted parasitics swapped in place to a faster threshold voltage of the same layout, or else sized up with their nets routed again among the routed ones), final report and GDS |
+| `make eco` | Not part of the build: a repair on the routed database (`flow/eco.tcl`) that routes every net again; on the third layout it raised the pins over the transition limit from 13 to 25; `make eco-slew` in the build swaps cells in place where that serves, and otherwise routes only the nets of the cells that it resizes, though the router's passes then cover the whole block |
+| `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off run, the clock report, the cell, clock-wire and timing reports, the gate-level simulations and the hand-off views. About three hours |
 | `make clock-report`, `make reports`, `make gate-reset`, `make gate-scan`, `make handoff` | The parts of `make signoff` on their own |
 | `make clock-report-test`, `make reports-test`, `make gate-test` | The project's own scripts, each shown failing on a broken input |
 
@@ -137,20 +139,24 @@ Open, each in `signoff/pending` or `runs/`:
   above zero (no bubble) and within the few cycles that the 16-cycle latency
   leaves. Letting reads run ahead on past culls took the worst latency to
   28 to 30 cycles.
-- Clock trunks: 391 um of the `clk_core` trunk is on M2 to M5 beyond one
+- Clock trunks: 213 um of the `clk_core` trunk is on M2 to M5 beyond one
   gcell of a pin (513 um more within it), most of it within four gcells of a
-  pin, and 2.9 um of the `clk_reg` trunk. The detailed route stage lifts the
-  trunk guides to M6 and M7 and widens them past the power straps, which
-  left 213 um at detailed route (23 um more than four gcells from a pin,
-  against 178 um with one-gcell guides); the detailed router still comes down
-  beside pins, and the transition fix stage, whose router passes cover the
-  whole block, moves trunk wire again. Routing the trunk nets again on a
-  routed database left more wire off M6 and M7
-  (`runs/trials/trunk_reroute.tcl`).
+  pin, and 0.5 um of the `clk_reg` trunk. The detailed route stage lifts the
+  trunk guides to M6 and M7 and widens them past the power straps (23 um
+  more than four gcells from a pin, against 178 um with one-gcell guides),
+  and the transition fix now swaps its driver in place, so that no later
+  router pass moves the trunks (391 um on the seventh layout, whose fix
+  routed again). The detailed router still leaves the guides beside pins,
+  more often on the nets with the tree builder's double-spacing rule.
+  Routing the trunk nets again on a routed database left more wire off M6
+  and M7 (`runs/trials/trunk_reroute.tcl`).
 - Hold at the fast corner is met with 1.8 ps (5.5 ps on the sixth layout),
-  on a scan link between two clock leaves 31.6 ps apart, which leaves nothing
-  for a top that times this block flat.
-- Setup at SS is +52.2 ps on the seventh layout, +48.2 ps on the sixth and
+  on a scan link between two clock leaves 31.4 ps apart, which leaves nothing
+  for a top that times this block flat. A delay cell there would need a
+  routing pass, and the router's passes cover the whole block and move the
+  clock trunks; a fix stage that routes only the changed nets with every
+  other wire held was not written.
+- Setup at SS is +52.7 ps on the eighth layout, +52.2 ps on the seventh, +48.2 ps on the sixth and
   +87.4 ps on the fifth; the rewrite of two lines of `descriptor_queue`
   gave a new synthesis and so a new placement, tree and routing, so about
   40 ps of the margin moves from one build to the next.
