@@ -786,6 +786,24 @@ survivors reach the filter at less than one a cycle and the draw rate at the
 command port falls by about that share. The ``stride20`` run shows this with
 20% of its draws culled.
 
+No pacing meets both the requirement that culled draws cost no cycle and the
+16-cycle latency when culls fall at random. A cull is known only when its
+record arrives, a round trip after its read. To give the filter one survivor
+a cycle with a share c culled, reads must bring 1 / (1 - c) records a cycle,
+and the number of survivors among the records in flight varies. With
+T = 100 and c = 0.2, the 125 records in flight hold 100 survivors on average,
+with a standard deviation of sqrt(125 x 0.2 x 0.8) = 4.5. A read issued now
+changes the backlog at the filter only a round trip later, so the backlog
+drifts from what the pacing aims at by about that much. For no bubble in a
+window of 300 cycles the pacing would have to aim at about three standard
+deviations, some 13 survivors queued ahead of the filter. Each queued
+survivor adds a cycle to the latency of the draws behind it, and a draw with
+none queued ahead of it already takes 13 or 14 of the 16 cycles (see
+`Latency`_), which leaves room for two or three. The design keeps the latency bound and the
+pacing of R1, and the draw rate falls by about the culled share (860 draws a
+kilocycle in the ``stride20`` run, a listed miss). Letting reads run ahead by
+the culls seen so far took the worst latency to 28 to 30 cycles.
+
 Short descriptors
 ~~~~~~~~~~~~~~~~~
 
