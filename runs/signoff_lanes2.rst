@@ -949,3 +949,36 @@ handoff`` wrote every view.
 
 .. image:: routed_lanes2_eighth.png
    :width: 600
+
+Trial: double spacing on M6 and M7 only
+---------------------------------------
+
+Not part of the build. On the eighth layout, pins of the trunk nets that
+carry the tree builder's non-default rule (double spacing on M1 to M7) had
+trunk wire more than one gcell from them twice as often as the others, which
+suggested that the wider spacing drives the router off the via stack beside
+a pin. ``runs/trials/ndr_lower_layers.tcl`` ran the route stage again from
+the same global route, with that rule's spacing on M1 to M5 set to each
+layer's own and the double spacing kept on M6 and M7. It ended with 0
+violations in 53 minutes 48 seconds, and ``scripts/clock_wires.tcl`` on its
+``5_2_route.odb`` read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_core`` trunk wire off M6 and M7
+     - Eighth layout (um)
+     - Trial (um)
+   * - M2 / M3 / M4 / M5, beyond pin access
+     - 38.2 / 86.3 / 25.1 / 63.8
+     - 40.7 / 91.7 / 19.7 / 53.7
+   * - Total beyond pin access
+     - 213.4
+     - 205.8
+   * - Problems reported (both clocks)
+     - 245
+     - 233
+
+The 7.6 um less is within what any new route moves, and the check fails as
+before, so the rule is not the cause and the trial was not taken into the
+flow.

@@ -147,8 +147,9 @@ Open, each in `signoff/pending` or `runs/`:
   and the transition fix now swaps its driver in place, so that no later
   router pass moves the trunks (391 um on the seventh layout, whose fix
   routed again). The detailed router still leaves the guides beside pins,
-  more often on the nets with the tree builder's double-spacing rule.
-  Routing the trunk nets again on a routed database left more wire off M6
+  more often on the nets with the tree builder's double-spacing rule, but a
+  route with that rule kept on M6 and M7 only left 206 um
+  (`runs/trials/ndr_lower_layers.tcl`). Routing the trunk nets again on a routed database left more wire off M6
   and M7 (`runs/trials/trunk_reroute.tcl`).
 - Hold at the fast corner is met with 1.8 ps (5.5 ps on the sixth layout),
   on a scan link between two clock leaves 31.4 ps apart, which leaves nothing
