@@ -153,7 +153,9 @@ Open, each in `signoff/pending` or `runs/`:
   and M7 (`runs/trials/trunk_reroute.tcl`).
 - Hold at the fast corner is met with 1.8 ps (5.5 ps on the sixth layout),
   on a scan link between two clock leaves 31.4 ps apart, which leaves nothing
-  for a top that times this block flat. A delay cell there would need a
+  for a top that times this block flat. Five endpoints are under 5 ps at
+  the fast corner, all scan links from QN straight to SI, so there is no cell
+  on them to swap in place; a delay cell there would need a
   routing pass, and the router's passes cover the whole block and move the
   clock trunks; a fix stage that routes only the changed nets with every
   other wire held was not written.
