@@ -157,8 +157,10 @@ Open, each in `signoff/pending` or `runs/`:
   the fast corner, all scan links from QN straight to SI, so there is no cell
   on them to swap in place; a delay cell there would need a
   routing pass, and the router's passes cover the whole block and move the
-  clock trunks; a fix stage that routes only the changed nets with every
-  other wire held was not written.
+  clock trunks. A trial that held every other net as special in the routed
+  database crashed in the router (`runs/trials/hold_special_nets.tcl`), and
+  a fix stage that routes the changed nets from a DEF copy with the other
+  wires held was not written.
 - Setup at SS is +52.7 ps on the eighth layout, +52.2 ps on the seventh, +48.2 ps on the sixth and
   +87.4 ps on the fifth; the rewrite of two lines of `descriptor_queue`
   gave a new synthesis and so a new placement, tree and routing, so about
