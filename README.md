@@ -159,8 +159,9 @@ Open, each in `signoff/pending` or `runs/`:
   routing pass, and the router's passes cover the whole block and move the
   clock trunks. A trial that held every other net as special in the routed
   database crashed in the router (`runs/trials/hold_special_nets.tcl`), and
-  a fix stage that routes the changed nets from a DEF copy with the other
-  wires held was not written.
+  a stage that routes the changed nets in a copy read from DEF, with the
+  other wires held as special wires, stopped with 8 violations left
+  (`runs/trials/hold_eco/`).
 - Setup at SS is +52.7 ps on the eighth layout, +52.2 ps on the seventh, +48.2 ps on the sixth and
   +87.4 ps on the fifth; the rewrite of two lines of `descriptor_queue`
   gave a new synthesis and so a new placement, tree and routing, so about
