@@ -12,7 +12,7 @@ net is turned into special wires of the same shapes (wire rectangles with
 their end extensions, vias and patches), and the routed wires are copied back
 into the database by the wire encoder.
 
-It was run step by step on the eighth layout, in its own work folder, with
+It was run step by step in the eighth layout's work folder, with
 ORFS's ``run`` target and eight threads:
 
 * ``plan``, on the flow's own extraction, found the same 44 scan inputs under
