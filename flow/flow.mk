@@ -116,7 +116,7 @@ place-check-test: $(FLOW_STAMPS)/place.done
 	  $(FLOW_WORK)/check_place_test
 
 # Clock tree, routing and the final views
-FLOW_CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/repair_timing.tcl
+FLOW_CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/macro_clock.tcl flow/repair_timing.tcl
 FLOW_GRT_INPUTS = flow/grt_pre.tcl
 FLOW_ROUTE_INPUTS = flow/drt_pre.tcl
 FLOW_ECO_INPUTS = flow/eco.tcl
@@ -209,13 +209,18 @@ $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.key $(FLOW_STAMPS)/eco_slew.done
 	@cp $< $@
 
 # Report the clock trees of the final design, one session for each corner
+# At the fast corner a macro that leads its earliest driver by less than the lead that the
+# specification needs (Macro clock lead: about 49 ps) fails the report.
+CLOCK_LEAD_MIN_FAST = 49
 .PHONY: clock-report
 clock-report: $(FLOW_STAMPS)/final.done
 	@mkdir -p $(FLOW_WORK)/reports
 	$(FLOW_SETTINGS) set -e; for corner in slow fast; do \
 	  if [ $$corner = slow ]; then libs="$$SLOW_LIB_FILES"; else libs="$$FAST_LIB_FILES"; fi; \
 	  echo "clock-report: corner $$corner"; \
+	  if [ $$corner = fast ]; then lead_min=$(CLOCK_LEAD_MIN_FAST); else lead_min=; fi; \
 	  CLOCK_ODB=$(FLOW_RESULTS)/6_final.odb CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef CLOCK_CORNER=$$corner \
+	    CLOCK_LEAD_MIN=$$lead_min \
 	    CLOCK_LIBS="$$libs" CLOCK_REPORT=$(FLOW_WORK)/reports/clock_$$corner.txt \
 	    $(FLOW_OPENROAD) -exit $(PROJECT_ROOT)/scripts/clock_report.tcl > $(FLOW_WORK)/reports/clock_$$corner.log 2>&1 \
 	    || { tail -20 $(FLOW_WORK)/reports/clock_$$corner.log; exit 1; }; \
