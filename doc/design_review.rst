@@ -113,10 +113,13 @@ c252d8a for the short-descriptor run), and the outcome of the layout run
        remain, and no setup credit is taken on the read path.
      - Clock tree report of macro and register arrivals at the slow and fast
        corners, sign-off hold at the fast corner
-     - Open. The tree builder balances the macro clock pins with the
-       registers, and the lead was not built. Hold at the macro inputs is met
-       with delay cells, and sign-off hold at the fast corner passes (run
-       ``lanes2``, eighth layout: +1.8 ps, on a scan link).
+     - Open in part. The macro clock pins leave the tree builder's sinks and
+       hang on a branch of their own (``flow/macro_clock.tcl``). On the ninth
+       layout's final database the macros lead their earliest driver by +43.0
+       to +75.0 ps at the fast corner; the four ``output_fifo`` macros lead by
+       43.0 to 46.0 ps, under the 49 ps needed, so the clock report fails
+       there. Their inputs meet hold with delay cells, and sign-off hold at the
+       fast corner passes (+3.3 ps).
    * - R9
      - The latency table counted stages, not edges, and showed four spare
        cycles where there were fewer.

@@ -199,3 +199,13 @@ dash means that the run did not reach the stage that gives the figure.
      - 0
      - 13,484 (standard cells)
      - `signoff_lanes2.rst`
+   * - ``lanes2`` ninth layout, macro clock branch of R8
+     - bd9af64 (RTL b523e9b)
+     - GDS, sign-off OPEN, every layout check passing; open: bench, coverage, mutants, gatesim
+     - +39.7 (sign-off)
+     - 0
+     - +3.3 (sign-off, fast corner)
+     - 0
+     - 0
+     - 13,310 (standard cells)
+     - `signoff_lanes2.rst`

@@ -9,27 +9,29 @@ draw packets to the GPU front end. It is one flat ASAP7 block with 16 register
 file macros, built for 800 MHz at the slow corner under a 15-year aging
 derate.
 
-![Routed layout](runs/routed_lanes2_eighth.png)
+![Routed layout](runs/routed_lanes2_ninth.png)
 
 The block is **not signed off**. It has been laid out to GDS and a whole
-sign-off run has been made on eight layouts (`runs/signoff_lanes2.rst`). On
-the eighth, of the committed RTL and flow, every check of the layout passes:
+sign-off run has been made on nine layouts (`runs/signoff_lanes2.rst`). On
+the ninth, of the committed RTL and flow, every check of the layout passes:
 timing, transitions, clocks, DRC, LVS, IR drop, equivalence and the
 comparison of the final netlist with the RTL; the whole run ends in SIGNOFF
 OPEN with 25 checks passed. What
 stays open is the bench's culled-draw rate at stride 20, which
 holds back coverage, mutants and the gate-level runs, and the project's own
-clock-wire check. The open items are listed below and in `signoff/pending`.
+clock-wire check and the macro clock lead of four macros in the project's
+clock report. The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
 Figures from the sign-off command come from the run named in the last column.
-`lanes2` is the eighth layout, of the RTL of commit b523e9b (unchanged since)
-with the flow of commit d4af998 (`runs/signoff_lanes2.rst`), built by `make
-signoff`: its stages from synthesis to detailed route are those of the
-seventh layout (flow cb87838, whose inputs to those stages are unchanged), and
-its transition fix and later stages ran on the flow of d4af998. Its sign-off run is `signoff run
-signoff/conduit_icg.toml -j 8 --record` on it. Bench
+`lanes2` is the ninth layout, of the RTL of commit b523e9b (unchanged since)
+with the flow of commit bd9af64 (`runs/signoff_lanes2.rst`), built by `make
+signoff` from the clock tree stage on (its synthesis and placement are those
+of the eighth layout, whose inputs are unchanged). Its sign-off run is
+`signoff run signoff/conduit_icg.toml -j 8 --out build/signoff/full`, made by
+`make signoff`. `runs/signoff.csv`, which `--record` writes, is still that of
+the eighth layout: the recorded run was not repeated on the ninth. Bench
 figures are the same on the RTL of c252d8a and of every later commit.
 
 | Target | Specification | Measured | Run and commit |
@@ -42,15 +44,16 @@ figures are the same on the RTL of c252d8a and of every later commit.
 | Cells | about 50,000 planned | 83,148 after synthesis at L = 2 (82,898 at c252d8a) | `lanes2`, b523e9b |
 | Utilization at the floorplan | 52% | 52.4% | `make reports`, `lanes2` |
 | Outline | 1.6:1, long west to east | die 217.296 x 137.430 um, core 212.976 x 133.110 um | `lanes2`, c252d8a |
-| Setup slack, SS, OCV and aging | not negative | +52.7 ps (`func`), +662.5 ps (`shift`) | sign-off, `lanes2` |
-| Hold slack, SS and FF | not negative | +13.9 ps (SS), +1.8 ps (FF) | sign-off, `lanes2` |
-| Transition, signal and clock nets | 80 ps and 50 ps at every corner | no pin over at any corner after `make eco-slew` (one at 82.4 ps before it, its driver swapped to SLVT in place); clock pins 23.9 ps at worst | sign-off, `lanes2` |
-| Port registers near the mean clock arrival | within 62.5 ps | 31.4 ps at SS | sign-off, `lanes2` |
-| Clock trunks on M6 and M7 | M6 and M7 only | `clk_core` 213 um on M2 to M5 beyond pin access, 6,416 um on M6 and M7 (fail); `clk_reg` 0.5 um on M5 | `make reports`, `lanes2` |
-| Static IR drop | 2.5% a rail | 1.56% (10.94 mV) at worst | sign-off, `lanes2` |
+| Setup slack, SS, OCV and aging | not negative | +39.7 ps (`func`), +664.1 ps (`shift`) | sign-off, `lanes2` |
+| Hold slack, SS, TT and FF | not negative | +7.8 ps (SS), +10.8 ps (TT), +3.3 ps (FF) | sign-off, `lanes2` |
+| Transition, signal and clock nets | 80 ps and 50 ps at every corner | no pin over at any corner after `make eco-slew` (one driver swapped to SLVT in place); clock pins 24.8 ps at worst | sign-off, `lanes2` |
+| Port registers near the mean clock arrival | within 62.5 ps | 20.9 ps | sign-off, `lanes2` |
+| Macro clock lead over the earliest driving register (R8) | about 70 ps at FF, at least 49 ps | +43.0 to +75.0 ps (fail on the four `output_fifo` macros, 43.0 to 46.0 ps) | `make clock-report`, `lanes2` |
+| Clock trunks on M6 and M7 | M6 and M7 only | `clk_core` 224 um on M2 to M5 beyond pin access (fail, 261 problems) | `make reports`, `lanes2` |
+| Static IR drop | 2.5% a rail | 1.44% (10.05 mV) at worst | sign-off, `lanes2` |
 | DRC, LVS, routing | clean | 0 DRC violations, LVS and routing pass | sign-off, `lanes2` |
 | SLVT share of cells | at most 25% | 1.9% | `make reports`, `lanes2` |
-| Power on the workload | | 132.6 mW at TT, 103 mW of it the macros' estimate | sign-off, `lanes2` |
+| Power on the workload | | 132.3 mW at TT, 103 mW of it the macros' estimate | sign-off, `lanes2` |
 | RTL against the final netlist | every register proved | passes; 16 of 44,787 compare points rest on random runs | sign-off, `lanes2` |
 
 `FILTER_LANES` is 2. At 4 lanes the trial synthesis gave 87,253 cells and at 2
@@ -139,8 +142,9 @@ Open, each in `signoff/pending` or `runs/`:
   above zero (no bubble) and within the few cycles that the 16-cycle latency
   leaves. Letting reads run ahead on past culls took the worst latency to
   28 to 30 cycles.
-- Clock trunks: 213 um of the `clk_core` trunk is on M2 to M5 beyond one
-  gcell of a pin (513 um more within it), most of it within four gcells of a
+- Clock trunks: 224 um of the `clk_core` trunk is on M2 to M5 beyond one
+  gcell of a pin on the ninth layout (213 um on the eighth, whose figures
+  follow) (513 um more within it), most of it within four gcells of a
   pin, and 0.5 um of the `clk_reg` trunk. The detailed route stage lifts the
   trunk guides to M6 and M7 and widens them past the power straps (23 um
   more than four gcells from a pin, against 178 um with one-gcell guides),
@@ -151,9 +155,9 @@ Open, each in `signoff/pending` or `runs/`:
   route with that rule kept on M6 and M7 only left 206 um
   (`runs/trials/ndr_lower_layers.tcl`). Routing the trunk nets again on a routed database left more wire off M6
   and M7 (`runs/trials/trunk_reroute.tcl`).
-- Hold at the fast corner is met with 1.8 ps (5.5 ps on the sixth layout),
-  on a scan link between two clock leaves 31.4 ps apart, which leaves nothing
-  for a top that times this block flat. Five endpoints are under 5 ps at
+- Hold at the fast corner is met with 3.3 ps on the ninth layout (1.8 ps on
+  the eighth, on a scan link between two clock leaves 31.4 ps apart, and 5.5
+  ps on the sixth), which leaves little for a top that times this block flat. Five endpoints are under 5 ps at
   the fast corner, all scan links from QN straight to SI, so there is no cell
   on them to swap in place; a delay cell there would need a
   routing pass, and the router's passes cover the whole block and move the
@@ -162,10 +166,17 @@ Open, each in `signoff/pending` or `runs/`:
   a stage that routes the changed nets in a copy read from DEF, with the
   other wires held as special wires, stopped with 8 violations left
   (`runs/trials/hold_eco/`).
-- Setup at SS is +52.7 ps on the eighth layout, +52.2 ps on the seventh, +48.2 ps on the sixth and
+- Setup at SS is +39.7 ps on the ninth layout, +52.7 ps on the eighth, +52.2 ps on the seventh, +48.2 ps on the sixth and
   +87.4 ps on the fifth; the rewrite of two lines of `descriptor_queue`
   gave a new synthesis and so a new placement, tree and routing, so about
   40 ps of the margin moves from one build to the next.
-- The macro clock lead of R8 was not built. Hold at the macro inputs is met
-  with delay cells.
+- The macro clock lead of R8 is built from the ninth layout on
+  (`flow/macro_clock.tcl`): the macros leave the tree builder's sinks and hang
+  on a branch of their own, tapped on the register tree for a lead of 75 ps on
+  the tree stage's estimated wire. On the final database the leads are +43.0
+  to +75.0 ps at the fast corner (against -43.8 to +24.4 ps on the eighth
+  layout), and hold repair at the tree stage inserted 3,301 buffers against
+  5,061. The four `output_fifo` macros lead by 43.0 to 46.0 ps, under the
+  49 ps that the specification needs, so the clock report fails there
+  (`signoff/pending`); their inputs meet hold with delay cells.
 - The design has one level, so flat timing across a hierarchy does not apply.
