@@ -69,7 +69,11 @@ export SCAN_CHAINS_REG       = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL           = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL          = $(FLOW_DIR)/cts_post.tcl
-export HOLD_SLACK_MARGIN     = 10
+# Hold margin of the repairs at the tree and at global route, in ps
+# With 10 ps, the ninth layout's sign-off hold at FF was +3.3 ps: about 7 ps is lost from the global
+# route estimate to the extracted wires, on scan links from QN to SI. 14 ps leaves the 4 to 6 ps that
+# a block needs for hold at its top.
+export HOLD_SLACK_MARGIN     = 14
 
 # Global route stage
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/grt_pre.tcl

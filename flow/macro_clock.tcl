@@ -9,8 +9,8 @@
 #   pins, which drives one BUFx24 beside each macro's clock pins, and that buffer drives the
 #   macro's rclk and wclk (one pin takes 25 fF, and a single buffer driving a group's eight pins
 #   over the group's width gave 117 ps of transition at the pins in a trial, fast corner);
-# - each group buffer is fed from one of the register tree's buffers (the tap), through a repeater
-#   halfway when the tap stands more than 60 um away.
+# - each group buffer is fed from one of the register tree's buffers or the clock port's net (the
+#   tap), through a repeater beside the tap when the tap stands more than 60 um away.
 # The tap is the tree buffer whose output arrives early enough for the group's macros to lead the
 # earliest register that drives them by MACRO_CLOCK_LEAD (75 ps) at the fast corner, with arrivals
 # midway between early and late (with OCV) as scripts/clock_report.tcl measures them. The
@@ -20,9 +20,14 @@
 # The tap is chosen in up to three rounds for each group: the first assumes a stage delay (tap
 # output to macro pin) of 50 ps, and later rounds use the stage delay measured on the last tap. The
 # round whose worst lead in the group lies nearest the target is kept. Every group is chosen twice,
-# since each tap's new load moves the arrivals under it. The tree's root buffer is the earliest tap:
-# a trial that also buffered the clock port and tapped that buffer for the far groups slowed the
-# whole register tree by about 30 ps, which moved every other group's lead.
+# since each tap's new load moves the arrivals under it. The clock port's own net, which feeds the
+# register tree's root buffer, is a tap as well, the earliest one. In the ninth layout the taps were
+# the tree's buffers alone, and the output_fifo group, 109 um from the root buffer, read +49.7 ps
+# on its earliest tap here and +43.0 to +46.0 ps on the routed design: the root buffer's own delay
+# (about 21 ps at the fast corner) stood in its way. A trial that added a buffer at the clock port
+# and tapped it slowed the whole register tree by about 30 ps; tapping the port's net adds no
+# buffer level, and the global route stage later buffers the port at its pin for every branch
+# alike (flow/grt_pre.tcl).
 #
 # The procedure stops with an error when a macro clock pin is already connected or when no register
 # drives a macro. A group whose worst lead stays under MACRO_CLOCK_LEAD_MIN (49 ps, the lead
@@ -95,10 +100,29 @@ proc ::conduit_macro_group_lead {group} {
   return $worst
 }
 
-# Feed a group buffer from a tap, through a repeater halfway when the tap stands more than 60 um away
-# In a trial, the wire from the tree's root buffer to the group 109 um away took most of the 64 ps
-# from the root's output to the group buffer's (fast corner, estimated on M5).
-proc ::conduit_macro_hook {buffer tap_net tap_x tap_y} {
+# The point of a tap nearest to an instance, as {x y distance}, in database units
+proc ::conduit_macro_nearest {inst points} {
+  lassign [$inst getLocation] x y
+  set best {}
+  foreach point $points {
+    lassign $point px py
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {![llength $best] || $distance < [lindex $best 2]} { set best [list $px $py $distance] }
+  }
+  return $best
+}
+
+# Feed a group buffer from a tap, through a repeater beside the tap when the tap stands more than
+# 60 um away. In a trial, the wire from the tree's root buffer to the group 109 um away took most of
+# the 64 ps from the root's output to the group buffer's (fast corner, estimated on M5). The tap's
+# place is the point of the tap's net nearest to the buffer. The repeater stands 3 um from that
+# point towards the buffer, so that the tap's net, which also feeds the register tree, takes no
+# long wire and the repeater drives it. In the tenth layout the repeaters stood halfway: the clock
+# port's net then ran 158 um from the port's driver at the pin to the root buffer and two
+# repeaters, and reached the repeaters at 82.4 ps of transition at the slow corner, over the 80 ps
+# limit (runs/signoff_lanes2.rst, tenth layout).
+proc ::conduit_macro_hook {buffer tap_net tap_points} {
+  lassign [::conduit_macro_nearest $buffer $tap_points] tap_x tap_y
   set block [ord::get_db_block]
   set repeater [$block findInst [$buffer getName]_rep]
   if {$repeater ne "NULL"} {
@@ -117,7 +141,10 @@ proc ::conduit_macro_hook {buffer tap_net tap_x tap_y} {
   }
   set master [$buffer getMaster]
   set repeater [odb::dbInst_create $block $master [$buffer getName]_rep]
-  $repeater setLocation [expr {($x + $tap_x) / 2}] [expr {($y + $tap_y) / 2}]
+  set step [ord::microns_to_dbu 3]
+  set rep_x [expr {$tap_x + ($x > $tap_x ? $step : ($x < $tap_x ? -$step : 0))}]
+  set rep_y [expr {$tap_y + ($y > $tap_y ? $step : ($y < $tap_y ? -$step : 0))}]
+  $repeater setLocation $rep_x $rep_y
   $repeater setPlacementStatus PLACED
   set rep_net [odb::dbNet_create $block [$buffer getName]_rep_net]
   $rep_net setSigType CLOCK
@@ -162,7 +189,9 @@ proc ::conduit_macro_branch {} {
   }
   lappend groups $current
 
-  # Taps: the outputs of clk_core's tree buffers, with their place
+  # Taps: the outputs of clk_core's tree buffers, each with the pin whose arrival it gives and its
+  # place, and the clock port's net, whose arrival is read at the register tree's root buffer input
+  # and whose places are the port pin and every pin on it
   set taps {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -170,11 +199,25 @@ proc ::conduit_macro_branch {} {
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
         lassign [$inst getLocation] x y
-        lappend taps [list $name [$iterm getNet] $x $y]
+        lappend taps [list $name $name/Y [$iterm getNet] [list [list $x $y]]]
       }
     }
   }
   if {![llength $taps]} { error "macro_clock: no clk_core tree buffer found" }
+  set port [$block findBTerm clk_core]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} { error "macro_clock: no clk_core port net" }
+  set port_net [$port getNet]
+  set port_box [$port getBBox]
+  set points [list [list [$port_box xCenter] [$port_box yCenter]]]
+  set root_pin ""
+  foreach iterm [$port_net getITerms] {
+    lappend points [lrange [$iterm getAvgXY] 1 2]
+    if {[string match clkbuf_regs_* [[$iterm getInst] getName]] && [$iterm isInputSignal]} {
+      set root_pin [string map {\\[ [ \\] ]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  if {$root_pin eq ""} { error "macro_clock: no register tree root buffer on [$port_net getName]" }
+  lappend taps [list port:clk_core $root_pin $port_net $points]
   # One buffer and net for each group
   set index 0
   set built {}
@@ -230,10 +273,11 @@ proc ::conduit_macro_branch {} {
   foreach pass {1 2} {
     set tap_arrivals {}
     foreach tap $taps {
-      lassign $tap name net x y
-      set value [::conduit_macro_clock_arrival $name/Y fast]
-      if {$value ne ""} { dict set tap_arrivals $name [list $value $net $x $y] }
+      lassign $tap name pin net points
+      set value [::conduit_macro_clock_arrival $pin fast]
+      if {$value ne ""} { dict set tap_arrivals $name [list $value $pin $net $points] }
     }
+    if {![dict exists $tap_arrivals port:clk_core]} { error "macro_clock: no arrival at the clock port's tap" }
   foreach group $built {
     set buffer [dict get $group buffer]
     set stage 50.0
@@ -252,27 +296,27 @@ proc ::conduit_macro_branch {} {
       set pick ""
       set pick_score ""
       dict for {name entry} $tap_arrivals {
-        lassign $entry arrival net x y
-        set distance [expr {(abs($x - [dict get $group x]) + abs($y - [dict get $group y])) / double($dbu)}]
+        lassign $entry arrival pin net points
+        set distance [expr {[lindex [::conduit_macro_nearest $buffer $points] 2] / double($dbu)}]
         # A tap whose output arrives near the need, and near the group among equals (1 ps for 20 um)
         set score [expr {abs($arrival - $need) + $distance / 20.0}]
         if {$pick_score eq "" || $score < $pick_score} { set pick $name; set pick_score $score }
       }
       if {[dict exists $tried $pick]} break
-      lassign [dict get $tap_arrivals $pick] arrival net tap_x tap_y
-      ::conduit_macro_hook $buffer $net $tap_x $tap_y
+      lassign [dict get $tap_arrivals $pick] arrival pin net points
+      ::conduit_macro_hook $buffer $net $points
       estimate_parasitics -placement
       set lead [::conduit_macro_group_lead $group]
       set macro_arrival [::conduit_macro_clock_arrival [string map {\\[ [ \\] ]} [[lindex [dict get $group macros] 0] getName]]/rclk fast]
-      set stage [expr {$macro_arrival - [::conduit_macro_clock_arrival $pick/Y fast]}]
+      set stage [expr {$macro_arrival - [::conduit_macro_clock_arrival $pin fast]}]
       dict set tried $pick $lead
       puts [format "macro_clock: [$buffer getName] at (%.2f, %.2f) on %s (%.1f ps), stage %.1f ps, worst lead %+.1f ps" \
         [expr {[dict get $group x] / double($dbu)}] [expr {[dict get $group y] / double($dbu)}] $pick $arrival $stage $lead]
       if {![llength $best] || abs($lead - $target) < abs([lindex $best 1] - $target)} { set best [list $pick $lead] }
     }
     lassign $best pick lead
-    lassign [dict get $tap_arrivals $pick] arrival net tap_x tap_y
-    ::conduit_macro_hook $buffer $net $tap_x $tap_y
+    lassign [dict get $tap_arrivals $pick] arrival pin net points
+    ::conduit_macro_hook $buffer $net $points
     estimate_parasitics -placement
     puts [format "macro_clock: pass $pass, [$buffer getName] on %s, worst lead %+.1f ps for %s" $pick $lead \
       [join [lmap inst [dict get $group macros] {$inst getName}] ", "]]
