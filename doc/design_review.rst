@@ -113,16 +113,17 @@ c252d8a for the short-descriptor run), and the outcome of the layout run
        remain, and no setup credit is taken on the read path.
      - Clock tree report of macro and register arrivals at the slow and fast
        corners, sign-off hold at the fast corner
-     - Open in part. The macro clock pins leave the tree builder's sinks and
-       hang on a branch of their own (``flow/macro_clock.tcl``). On the ninth
-       layout's final database the macros lead their earliest driver by +43.0
-       to +75.0 ps at the fast corner; the four ``output_fifo`` macros lead by
-       43.0 to 46.0 ps, under the 49 ps needed, so the clock report fails
-       there. Their inputs meet hold with delay cells, and sign-off hold at the
-       fast corner passes (+3.3 ps). A trial tenth layout that tapped the
-       clock port's net gave leads of +55.5 to +72.3 ps, but broke the
-       transition limit on two branch repeaters, and its flow was reverted
-       (``runs/signoff_lanes2.rst``, Tenth layout).
+     - Passes. The macro clock pins leave the tree builder's sinks and hang
+       on a branch of their own (``flow/macro_clock.tcl``), tapped on the
+       register tree or on the clock port's own net, ahead of the tree's root
+       buffer, with a repeater beside the tap for a group more than 60 um
+       away. On the eleventh layout's final database the macros lead their
+       earliest driver by +53.0 to +78.8 ps at the fast corner and +82.9 to
+       +122.9 ps at the slow corner, and the clock report passes at both
+       corners; sign-off hold at the fast corner passes (+8.9 ps), and no pin
+       is over the transition limit (``runs/signoff_lanes2.rst``, Eleventh
+       layout). On the ninth layout, tapped on the register tree alone, the
+       four ``output_fifo`` macros led by 43.0 to 46.0 ps only.
    * - R9
      - The latency table counted stages, not edges, and showed four spare
        cycles where there were fewer.

@@ -219,3 +219,13 @@ dash means that the run did not reach the stage that gives the figure.
      - 0
      - 13,604 (standard cells)
      - `signoff_lanes2.rst`
+   * - ``lanes2`` eleventh layout, macro branch on the clock port's net with the repeaters beside the tap, 14 ps hold margin
+     - e1282dd (RTL b523e9b)
+     - GDS, sign-off OPEN, every layout check passing; open: bench, coverage, mutants, gatesim
+     - +57.4 (sign-off)
+     - 0
+     - +8.9 (sign-off, fast corner)
+     - 0
+     - 0
+     - 13,591 (standard cells)
+     - `signoff_lanes2.rst`

@@ -7,16 +7,16 @@ conduit_icg,bench_draws_per_kcycle,1000
 conduit_icg,bench_latency_cycles,15
 conduit_icg,bench_short_draws_per_kcycle,969
 conduit_icg,bench_short_latency_cycles,14
-conduit_icg,cell_area_um2,13484.4
+conduit_icg,cell_area_um2,13591.2
 conduit_icg,core_area_um2,28349.2
 conduit_icg,die_area_um2,29863
 conduit_icg,excepted_endpoints,1376
 conduit_icg,exceptions,8
-conduit_icg,hold_slack_ns,0.001825
+conduit_icg,hold_slack_ns,0.008869
 conduit_icg,max_delays_ns,1.25
 conduit_icg,period_ns,1.25
-conduit_icg,power_mw,132.553
-conduit_icg,setup_slack_ns,0.052741
+conduit_icg,power_mw,132.362
+conduit_icg,setup_slack_ns,0.05735
 conduit_icg,synth_cells,83148
 conduit_icg,timed_endpoints,59004
-conduit_icg,wire_length_um,510539
+conduit_icg,wire_length_um,513556

@@ -9,33 +9,29 @@ draw packets to the GPU front end. It is one flat ASAP7 block with 16 register
 file macros, built for 800 MHz at the slow corner under a 15-year aging
 derate.
 
-![Routed layout](runs/routed_lanes2_ninth.png)
+![Routed layout](runs/routed_lanes2_eleventh.png)
 
 The block is **not signed off**. It has been laid out to GDS and a whole
-sign-off run has been made on nine layouts (`runs/signoff_lanes2.rst`). On
-the ninth, of the committed RTL and flow, every check of the layout passes:
+sign-off run has been made on eleven layouts (`runs/signoff_lanes2.rst`). On
+the eleventh, of the committed RTL and flow, every check of the layout passes:
 timing, transitions, clocks, DRC, LVS, IR drop, equivalence and the
 comparison of the final netlist with the RTL; the whole run ends in SIGNOFF
-OPEN with 25 checks passed. What
-stays open is the bench's culled-draw rate at stride 20, which
-holds back coverage, mutants and the gate-level runs, and the project's own
-clock-wire check and the macro clock lead of four macros in the project's
-clock report. The open items are listed below and in `signoff/pending`. A
-tenth layout, a trial whose flow was reverted, met the macro clock lead and
-gave +8.0 ps of hold at FF, but broke the transition limit on two clock
-repeaters (`runs/signoff_lanes2.rst`, Tenth layout); `make` builds the ninth.
+OPEN with 24 checks passed and the figures recorded. The project's clock
+report passes too, with the macro clock lead of R8 met at both corners. What
+stays open is the bench's culled-draw rate at stride 20, which holds back
+coverage, mutants and the gate-level runs, and the project's own clock-wire
+check. The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
 Figures from the sign-off command come from the run named in the last column.
-`lanes2` is the ninth layout, of the RTL of commit b523e9b (unchanged since)
-with the flow of commit bd9af64 (`runs/signoff_lanes2.rst`), built by `make
-signoff` from the clock tree stage on (its synthesis and placement are those
-of the eighth layout, whose inputs are unchanged). Its sign-off run is
-`signoff run signoff/conduit_icg.toml -j 8 --out build/signoff/full`, made by
-`make signoff`. `runs/signoff.csv`, which `--record` writes, is still that of
-the eighth layout: the recorded run was not repeated on the ninth. Bench
-figures are the same on the RTL of c252d8a and of every later commit.
+`lanes2` is the eleventh layout, of the RTL of commit b523e9b (unchanged since)
+with the flow of commit e1282dd (`runs/signoff_lanes2.rst`). Its synthesis,
+floorplan and placement are those of the tenth layout, whose inputs are the
+same; `make final` built the rest. Its sign-off run is `signoff run
+signoff/conduit_icg.toml -j 8 --record --out build/signoff/full`, which wrote
+`runs/signoff.csv`; `make signoff` makes the same run without `--record`.
+Bench figures are the same on the RTL of c252d8a and of every later commit.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
@@ -47,16 +43,16 @@ figures are the same on the RTL of c252d8a and of every later commit.
 | Cells | about 50,000 planned | 83,148 after synthesis at L = 2 (82,898 at c252d8a) | `lanes2`, b523e9b |
 | Utilization at the floorplan | 52% | 52.4% | `make reports`, `lanes2` |
 | Outline | 1.6:1, long west to east | die 217.296 x 137.430 um, core 212.976 x 133.110 um | `lanes2`, c252d8a |
-| Setup slack, SS, OCV and aging | not negative | +39.7 ps (`func`), +664.1 ps (`shift`) | sign-off, `lanes2` |
-| Hold slack, SS, TT and FF | not negative | +7.8 ps (SS), +10.8 ps (TT), +3.3 ps (FF) | sign-off, `lanes2` |
-| Transition, signal and clock nets | 80 ps and 50 ps at every corner | no pin over at any corner after `make eco-slew` (one driver swapped to SLVT in place); clock pins 24.8 ps at worst | sign-off, `lanes2` |
-| Port registers near the mean clock arrival | within 62.5 ps | 20.9 ps | sign-off, `lanes2` |
-| Macro clock lead over the earliest driving register (R8) | about 70 ps at FF, at least 49 ps | +43.0 to +75.0 ps (fail on the four `output_fifo` macros, 43.0 to 46.0 ps) | `make clock-report`, `lanes2` |
-| Clock trunks on M6 and M7 | M6 and M7 only | `clk_core` 224 um on M2 to M5 beyond pin access (fail, 261 problems) | `make reports`, `lanes2` |
-| Static IR drop | 2.5% a rail | 1.44% (10.05 mV) at worst | sign-off, `lanes2` |
+| Setup slack, SS, OCV and aging | not negative | +57.4 ps (`func`), +659.2 ps (`shift`) | sign-off, `lanes2` |
+| Hold slack, SS, TT and FF | not negative | +15.5 ps (SS), +16.7 ps (TT), +8.9 ps (FF) | sign-off, `lanes2` |
+| Transition, signal and clock nets | 80 ps and 50 ps at every corner | no pin over at any corner (`make eco-slew` found none to fix); clock pins 22.7 ps at worst | sign-off, `lanes2` |
+| Port registers near the mean clock arrival | within 62.5 ps | 19.7 ps | sign-off, `lanes2` |
+| Macro clock lead over the earliest driving register (R8) | about 70 ps at FF, at least 49 ps | +53.0 to +78.8 ps at FF, +82.9 to +122.9 ps at SS (pass) | `make clock-report`, `lanes2` |
+| Clock trunks on M6 and M7 | M6 and M7 only | `clk_core` 199 um on M2 to M5 beyond pin access (fail, 224 problems) | `make reports`, `lanes2` |
+| Static IR drop | 2.5% a rail | 1.44% (10.10 mV) at worst | sign-off, `lanes2` |
 | DRC, LVS, routing | clean | 0 DRC violations, LVS and routing pass | sign-off, `lanes2` |
-| SLVT share of cells | at most 25% | 1.9% | `make reports`, `lanes2` |
-| Power on the workload | | 132.3 mW at TT, 103 mW of it the macros' estimate | sign-off, `lanes2` |
+| SLVT share of cells | at most 25% | 1.8% | `make reports`, `lanes2` |
+| Power on the workload | | 132.4 mW at TT, 103 mW of it the macros' estimate | sign-off, `lanes2` |
 | RTL against the final netlist | every register proved | passes; 16 of 44,787 compare points rest on random runs | sign-off, `lanes2` |
 
 `FILTER_LANES` is 2. At 4 lanes the trial synthesis gave 87,253 cells and at 2
@@ -128,9 +124,10 @@ the reference model; the RTL of every unit, frozen, with the three later
 changes above; the testbench (15 of 16 runs pass); the constraints by mode;
 the flow to GDS; whole sign-off runs in both modes, on the last of which
 every layout, timing and equivalence check passes, the RTL comparison and
-the transition limits included; the gate-level reset and scan shift
-simulations, the SLVT, utilization, clock and aging timing reports, and the
-hand-off views.
+the transition limits included; the macro clock lead of R8, which the clock
+report holds at both corners (+53.0 ps at worst at the fast corner, against
+the 49 ps needed); the gate-level reset and scan shift simulations, the SLVT,
+utilization, clock and aging timing reports, and the hand-off views.
 
 Open, each in `signoff/pending` or `runs/`:
 
@@ -145,53 +142,32 @@ Open, each in `signoff/pending` or `runs/`:
   above zero (no bubble) and within the few cycles that the 16-cycle latency
   leaves. Letting reads run ahead on past culls took the worst latency to
   28 to 30 cycles.
-- Clock trunks: 224 um of the `clk_core` trunk is on M2 to M5 beyond one
-  gcell of a pin on the ninth layout (213 um on the eighth, whose figures
-  follow) (513 um more within it), most of it within four gcells of a
-  pin, and 0.5 um of the `clk_reg` trunk. The detailed route stage lifts the
-  trunk guides to M6 and M7 and widens them past the power straps (23 um
-  more than four gcells from a pin, against 178 um with one-gcell guides),
-  and the transition fix now swaps its driver in place, so that no later
-  router pass moves the trunks (391 um on the seventh layout, whose fix
-  routed again). The detailed router still leaves the guides beside pins,
-  more often on the nets with the tree builder's double-spacing rule, but a
-  route with that rule kept on M6 and M7 only left 206 um
-  (`runs/trials/ndr_lower_layers.tcl`). Routing the trunk nets again on a routed database left more wire off M6
-  and M7 (`runs/trials/trunk_reroute.tcl`).
-- Hold at the fast corner is met with 3.3 ps on the ninth layout (1.8 ps on
-  the eighth, on a scan link between two clock leaves 31.4 ps apart, and 5.5
-  ps on the sixth), which leaves little for a top that times this block flat. Five endpoints are under 5 ps at
-  the fast corner, all scan links from QN straight to SI, so there is no cell
-  on them to swap in place; a delay cell there would need a
-  routing pass, and the router's passes cover the whole block and move the
-  clock trunks. A trial that held every other net as special in the routed
-  database crashed in the router (`runs/trials/hold_special_nets.tcl`), and
-  a stage that routes the changed nets in a copy read from DEF, with the
-  other wires held as special wires, stopped with 8 violations left
-  (`runs/trials/hold_eco/`). In the tenth layout, a trial, a hold margin of
-  14 ps at the tree and global route repairs (10 ps here) gave +8.0 ps at FF
-  with 6,094 hold buffers from the tree stage against 3,301, and 64.3%
-  utilization against 63.3%.
-- Setup at SS is +39.7 ps on the ninth layout, +52.7 ps on the eighth, +52.2 ps on the seventh, +48.2 ps on the sixth and
-  +87.4 ps on the fifth; the rewrite of two lines of `descriptor_queue`
-  gave a new synthesis and so a new placement, tree and routing, so about
-  40 ps of the margin moves from one build to the next.
-- The macro clock lead of R8 is built from the ninth layout on
-  (`flow/macro_clock.tcl`): the macros leave the tree builder's sinks and hang
-  on a branch of their own, tapped on the register tree for a lead of 75 ps on
-  the tree stage's estimated wire. On the final database the leads are +43.0
-  to +75.0 ps at the fast corner (against -43.8 to +24.4 ps on the eighth
-  layout), and hold repair at the tree stage inserted 3,301 buffers against
-  5,061. The four `output_fifo` macros lead by 43.0 to 46.0 ps, under the
-  49 ps that the specification needs, so the clock report fails there
-  (`signoff/pending`); their inputs meet hold with delay cells. The tenth
-  layout, a trial (flow f0fcc08 and 7ea6900, reverted), tapped the branch
-  for that group and the `return_buffer` group on the clock port's own net,
-  ahead of the root buffer: the leads were +55.5 to +72.3 ps at FF and the
-  clock report passed, but the port's buffer then drove 158 um of wire to
-  repeaters placed halfway to their groups, whose inputs read 82.4 and 82.2
-  ps at SS against 80 ps, and neither a faster buffer nor wide wires (whose
-  extracted resistance did not change) mended them. Placing those repeaters
-  beside the root buffer is the next step; it needs the tree and everything
-  after it built again (about 2.5 hours), which this layout did not get.
+- Clock trunks: 199 um of the `clk_core` trunk is on M2 to M5 beyond one
+  gcell of a pin on the eleventh layout (224 um on the ninth, 213 um on the
+  eighth), most of it within four gcells of a pin, and 0.5 um of the
+  `clk_reg` trunk. The detailed route stage lifts the trunk guides to M6 and
+  M7 and widens them past the power straps (21 um more than four gcells from
+  a pin, against 178 um with one-gcell guides), and the transition fix swaps
+  drivers in place, so that no later router pass moves the trunks (391 um on
+  the seventh layout, whose fix routed again). The detailed router still
+  leaves the guides beside pins, more often on the nets with the tree
+  builder's double-spacing rule, but a route with that rule kept on M6 and M7
+  only left 206 um (`runs/trials/ndr_lower_layers.tcl`). Routing the trunk
+  nets again on a routed database left more wire off M6 and M7
+  (`runs/trials/trunk_reroute.tcl`).
+- Hold at the fast corner is met with 8.9 ps on the eleventh layout, whose
+  tree and global route repairs hold a 14 ps margin (3.3 ps on the ninth
+  layout with 10 ps, 1.8 ps on the eighth), which leaves some margin for a
+  top that times this block flat. The tree stage inserted 6,000 hold
+  buffers against 3,301 on the ninth layout, and utilization rose from 63.3%
+  to 64.3%. On the ninth layout five endpoints were under 5 ps at the fast
+  corner, all scan links from QN straight to SI, with no cell to swap in
+  place; a trial that held every other net as special in the routed database
+  crashed in the router (`runs/trials/hold_special_nets.tcl`), and a stage
+  that routes the changed nets in a copy read from DEF stopped with 8
+  violations left (`runs/trials/hold_eco/`).
+- Setup at SS is +57.4 ps on the eleventh layout, +39.7 ps on the ninth,
+  +52.7 ps on the eighth, +52.2 ps on the seventh, +48.2 ps on the sixth and
+  +87.4 ps on the fifth: about 40 ps of the margin moves from one build to
+  the next, with a new tree or a new synthesis.
 - The design has one level, so flat timing across a hierarchy does not apply.
