@@ -158,7 +158,10 @@ Open, each in `signoff/pending` or `runs/`:
   under the 64 clock gates of the valid bits, which drive only buffers; gates
   driving their 32 registers directly would make them leaf nets, but even the
   largest gate gives 57.1 ps of clock transition at the slow corner against
-  50 ps (`runs/trials/gate_direct_drive.tcl`).
+  50 ps (`runs/trials/gate_direct_drive.tcl`). Routing the trunk nets alone
+  on a board with no signal wire left 238 um off M6 and M7
+  (`runs/trials/trunk_first.tcl`), so signal wires over the pins are not
+  what sends the trunks down.
 - Hold at the fast corner is met with 8.9 ps on the eleventh layout, whose
   tree and global route repairs hold a 14 ps margin (3.3 ps on the ninth
   layout with 10 ps, 1.8 ps on the eighth), which leaves some margin for a
