@@ -229,3 +229,13 @@ dash means that the run did not reach the stage that gives the figure.
      - 0
      - 13,591 (standard cells)
      - `signoff_lanes2.rst`
+   * - ``lanes2`` trial on the eleventh layout's global route: clock trunks routed alone first (not taken)
+     - e7c15e8 (`trials/trunk_first.tcl`)
+     - detailed route of the 253 trunk nets alone; 237.9 um of ``clk_core`` trunk off M6 and M7 beyond one gcell, against 199.4 um
+     - -
+     - -
+     - -
+     - -
+     - 0 (trunk nets only)
+     - -
+     - `signoff_lanes2.rst`
