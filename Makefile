@@ -44,7 +44,15 @@ early: place
 	signoff run signoff/conduit_icg.toml --early $(FLOW_RESULTS)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early
 
 # Everything that CI runs
-ci: unit model-test bench trace-check place floorplan-check-test place-check-test early
+# The benches run beside the flow, and the three checks of the placed design beside each other.
+# The flow stages take FLOW_THREADS threads and the sign-off runs SIGNOFF_CORES jobs; output is
+# kept together by target.
+CI_JOBS ?= 4
+ci:
+	$(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=target ci-checks
+
+.PHONY: ci-checks
+ci-checks: unit model-test bench trace-check place floorplan-check-test place-check-test early
 
 # Whole sign-off run of the final layout
 full-signoff: final

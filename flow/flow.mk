@@ -33,6 +33,11 @@ FLOW_SETTINGS = $(FLOW_ORFS) -s $(addprefix print-,$(FLOW_SETTING_NAMES)) \
 	| sed -n "s/^\([A-Z_]*\): \(.*\)/export \1='\2'/p" > $(FLOW_WORK)/settings.sh \
 	&& . $(FLOW_WORK)/settings.sh &&
 FLOW_OPENROAD = $(FLOW_ENV) openroad -no_init -threads $(FLOW_THREADS)
+# The floorplan and placement stages skip the ORFS stage reports (report_metrics: timing, power,
+# clock skew and checks into reports/), about 45 s a call on this block; nothing of the project reads
+# them, the placed database is the same byte for byte, and the placement checks below and
+# signoff --early report the placed design
+FLOW_NO_METRICS = SKIP_REPORT_METRICS=1
 FLOW_LOCK = flock $(PROJECT_ROOT)/build/flow/.lock
 FLOW_TIME = $(PROJECT_ROOT)/flow/stage_time.sh $(FLOW_RECORDS)/stage_times.txt
 
@@ -86,16 +91,16 @@ $(FLOW_STAMPS)/floorplan.done: $(FLOW_STAMPS)/floorplan.key $(FLOW_STAMPS)/synth
 	rm -f $(FLOW_WORK)/floorplan_size.mk
 	$(FLOW_SETTINGS) $(FLOW_LOCK) $(FLOW_TIME) floorplan_size $(FLOW_OPENROAD) -python -exit \
 	  $(PROJECT_ROOT)/flow/floorplan.py size $(FLOW_RESULTS)/1_synth.odb $(FLOW_WORK)/floorplan_size.mk
-	$(FLOW_LOCK) $(FLOW_TIME) floorplan $(FLOW_ORFS) clean_floorplan do-2_1_floorplan
+	$(FLOW_LOCK) $(FLOW_TIME) floorplan $(FLOW_ORFS) $(FLOW_NO_METRICS) clean_floorplan do-2_1_floorplan
 	$(FLOW_SETTINGS) $(FLOW_LOCK) $(FLOW_TIME) macros $(FLOW_OPENROAD) -python -exit \
 	  $(PROJECT_ROOT)/flow/floorplan.py place $(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_RECORDS)/floorplan.txt
-	$(FLOW_LOCK) $(FLOW_TIME) taps_and_grid $(FLOW_ORFS) do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
+	$(FLOW_LOCK) $(FLOW_TIME) taps_and_grid $(FLOW_ORFS) $(FLOW_NO_METRICS) do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
 	  do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 	@cp $< $@
 
 # Placement with scan stitching, then the placement checks
 $(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.key $(FLOW_STAMPS)/floorplan.done
-	$(FLOW_LOCK) $(FLOW_TIME) place $(FLOW_ORFS) clean_place do-place
+	$(FLOW_LOCK) $(FLOW_TIME) place $(FLOW_ORFS) $(FLOW_NO_METRICS) clean_place do-place
 	$(FLOW_SETTINGS) CHECK_MODE=func $(FLOW_LOCK) $(FLOW_TIME) check_func $(FLOW_OPENROAD) \
 	  -exit $(PROJECT_ROOT)/flow/check_place.tcl
 	$(FLOW_SETTINGS) CHECK_MODE=shift $(FLOW_LOCK) $(FLOW_TIME) check_shift $(FLOW_OPENROAD) \
