@@ -161,7 +161,11 @@ Open, each in `signoff/pending` or `runs/`:
   50 ps (`runs/trials/gate_direct_drive.tcl`). Routing the trunk nets alone
   on a board with no signal wire left 238 um off M6 and M7
   (`runs/trials/trunk_first.tcl`), so signal wires over the pins are not
-  what sends the trunks down.
+  what sends the trunks down. Of the 199 um, 122 um joins two tree cells of
+  one trunk net that stand 1 to 6 gcells apart, mostly on M2 and M3, which
+  the router prefers to ten vias up to M6 and back, and it takes no layer
+  range for one net; pins under an M6 or M7 power strap fail more than
+  twice as often as the others (`runs/trials/clock_wire_causes.py`).
 - Hold at the fast corner is met with 8.9 ps on the eleventh layout, whose
   tree and global route repairs hold a 14 ps margin (3.3 ps on the ninth
   layout with 10 ps, 1.8 ps on the eighth), which leaves some margin for a
