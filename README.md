@@ -121,7 +121,7 @@ when the content of their inputs changes.
 
 Closed: the specification, interface, integration notes and review table;
 the reference model; the RTL of every unit, frozen, with the three later
-changes above; the testbench (15 of 16 runs pass); the constraints by mode;
+changes above; the testbench (11 of its 12 runs pass, 15 of the 16 items of the `bench` check); the constraints by mode;
 the flow to GDS; whole sign-off runs in both modes, on the last of which
 every layout, timing and equivalence check passes, the RTL comparison and
 the transition limits included; the macro clock lead of R8, which the clock
