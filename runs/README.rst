@@ -239,3 +239,13 @@ dash means that the run did not reach the stage that gives the figure.
      - 0 (trunk nets only)
      - -
      - `signoff_lanes2.rst`
+   * - ``lanes2`` rebuilt by ``make signoff`` from a clean checkout (same layout as the eleventh)
+     - 4a7f998
+     - GDS, whole sign-off run and own scripts, 9,781 s; DEF of ``6_final.odb`` the same byte for byte
+     - +57.4 (sign-off)
+     - 0
+     - +8.9 (sign-off, fast corner)
+     - 0
+     - 0
+     - 13,591 (standard cells)
+     - `signoff_lanes2.rst`

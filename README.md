@@ -31,6 +31,8 @@ floorplan and placement are those of the tenth layout, whose inputs are the
 same; `make final` built the rest. Its sign-off run is `signoff run
 signoff/conduit_icg.toml -j 8 --record --out build/signoff/full`, which wrote
 `runs/signoff.csv`; `make signoff` makes the same run without `--record`.
+`make signoff` from a clean checkout of commit 4a7f998 rebuilt the same
+layout and gave the same figures.
 Bench figures are the same on the RTL of c252d8a and of every later commit.
 
 | Target | Specification | Measured | Run and commit |
@@ -91,7 +93,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys with
 | `make place` | Synthesis, floorplan, power grid, scan swap, placement and scan stitching under `build/flow/lanes2/` |
 | `make cts grt route eco-slew final` | The later stages: clock tree, global route with the timing and transition repair, detailed route with the clock trunk guides lifted to M6 and M7 and widened past the power straps, the transition fix on the routed database (`flow/eco_slew.tcl`: drivers of pins still over the limit on the extracted parasitics swapped in place to a faster threshold voltage of the same layout, or else sized up with their nets routed again among the routed ones), final report and GDS |
 | `make eco` | Not part of the build: a repair on the routed database (`flow/eco.tcl`) that routes every net again; on the third layout it raised the pins over the transition limit from 13 to 25; `make eco-slew` in the build swaps cells in place where that serves, and otherwise routes only the nets of the cells that it resizes, though the router's passes then cover the whole block |
-| `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off run, the clock report, the cell, clock-wire and timing reports, the gate-level simulations and the hand-off views. About three hours |
+| `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off run, the clock report, the cell, clock-wire and timing reports, the gate-level simulations and the hand-off views. From a clean checkout of commit 4a7f998 it took 9,781 s at eight threads and rebuilt the eleventh layout exactly (the same DEF, GDS records and sign-off figures), ending on the clock-wire check alone |
 | `make clock-report`, `make reports`, `make gate-reset`, `make gate-scan`, `make handoff` | The parts of `make signoff` on their own |
 | `make clock-report-test`, `make reports-test`, `make gate-test` | The project's own scripts, each shown failing on a broken input |
 
