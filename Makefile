@@ -52,7 +52,7 @@ ci:
 	$(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=target ci-checks
 
 .PHONY: ci-checks
-ci-checks: unit model-test bench trace-check place floorplan-check-test place-check-test early
+ci-checks: unit model-test bench trace-check place floorplan-check-test place-check-test route-check-test early
 
 # Whole sign-off run of the final layout
 full-signoff: final

@@ -48,7 +48,7 @@ FLOW_FLOORPLAN_INPUTS = flow/floorplan.py flow/io_pins.tcl flow/pdn.tcl flow/sca
 FLOW_PLACE_INPUTS = flow/scan_stitch.tcl flow/detail_place_post.tcl flow/check_place.tcl scripts/check_floorplan.py \
 	constraints/conduit_icg_shift.sdc
 
-.PHONY: synth floorplan place floorplan-check-test place-check-test flow-force
+.PHONY: synth floorplan place floorplan-check-test place-check-test route-check-test flow-force
 
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
@@ -120,10 +120,15 @@ place-check-test: $(FLOW_STAMPS)/place.done
 	$(FLOW_SETTINGS) $(FLOW_LOCK) $(FLOW_ENV) $(PROJECT_ROOT)/tests/flow/check_place_test.sh \
 	  $(FLOW_WORK)/check_place_test
 
+# Show how the route stage reads the detailed router's violation reports (flow/drt_violations.tcl):
+# it fails on a missing report, an unread line and a violation without sources
+route-check-test:
+	sh $(PROJECT_ROOT)/tests/flow/route_violations_test.sh $(FLOW_WORK)/route_violations_test
+
 # Clock tree, routing and the final views
 FLOW_CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/macro_clock.tcl flow/repair_timing.tcl
 FLOW_GRT_INPUTS = flow/grt_pre.tcl
-FLOW_ROUTE_INPUTS = flow/drt_pre.tcl
+FLOW_ROUTE_INPUTS = flow/drt_pre.tcl flow/drt_trunks.tcl flow/fixed_wires.tcl flow/drt_violations.tcl flow/drt_route.tcl
 FLOW_ECO_INPUTS = flow/eco.tcl
 FLOW_ECO_SLEW_INPUTS = flow/eco_slew.tcl
 FLOW_FINAL_INPUTS = flow/final_report_pre.tcl
@@ -171,11 +176,14 @@ $(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/grt.key $(FLOW_STAMPS)/cts.done
 	$(FLOW_LOCK) $(FLOW_TIME) grt $(FLOW_ORFS) do-5_1_grt
 	@cp $< $@
 
-# Detailed route, with the clock trunks lifted to M6 and M7 ahead of it
-# The hook is named here rather than in flow/config.mk, whose content keys every stage.
+# Detailed route in two passes: the clock trunks alone, held to M6 and M7 and then FIXED
+# (flow/drt_trunks.tcl), then every other net around them with the flow's own detailed route
+# script (flow/drt_route.tcl)
 $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.key $(FLOW_STAMPS)/grt.done
-	$(FLOW_LOCK) $(FLOW_TIME) route $(FLOW_ORFS) PRE_DETAIL_ROUTE_TCL=$(PROJECT_ROOT)/flow/drt_pre.tcl \
-	  do-5_2_route
+	$(FLOW_LOCK) $(FLOW_TIME) route_trunks $(FLOW_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/drt_trunks.tcl \
+	  RUN_LOG_NAME_STEM=5_2_trunks
+	$(FLOW_LOCK) $(FLOW_TIME) route $(FLOW_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/drt_route.tcl \
+	  RUN_LOG_NAME_STEM=5_2_route
 	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_drt.odb
 	@cp $< $@
 

@@ -1,0 +1,82 @@
+#!/bin/sh
+# Reading of detailed route reports by flow/drt_violations.tcl, on written cases
+# Usage: route_violations_test.sh WORK_DIR
+# An empty report and one whose only violation lies between one net and obstructions give no
+# standing violation; a short between two nets, a net against a supply net and a net against an
+# obstruction and another net stand; a missing report, an unread line and a violation without
+# sources fail the reading.
+set -u
+work=$1
+root=$(cd "$(dirname "$0")/../.." && pwd)
+mkdir -p "$work"
+failed=0
+
+read_case() {
+  tclsh <<TCL
+source $root/flow/drt_violations.tcl
+if {[catch {::conduit_route_violations $work/$1.rpt} found]} {
+  puts "error: \$found"
+} else {
+  puts "standing [dict get \$found standing] with_obstructions [dict get \$found with_obstructions]"
+}
+TCL
+}
+
+expect() {
+  got=$(read_case "$1")
+  case "$got" in
+    $2) echo "test: pass $1: $got" ;;
+    *) echo "test: FAIL $1: expected '$2', got '$got'"; failed=1 ;;
+  esac
+}
+
+: > "$work/empty.rpt"
+cat > "$work/obstruction.rpt" <<'RPT'
+violation type: Short
+	srcs: obstruction:  obstruction:  net:clknet_0_a
+	bbox = (158.7850, 113.5440) - (158.8850, 113.5620) on Layer M2
+RPT
+cat > "$work/two_nets.rpt" <<'RPT'
+violation type: Short
+	srcs: obstruction:  net:clknet_0_a
+	bbox = (1.0000, 1.0000) - (1.1000, 1.0200) on Layer M2
+violation type: Metal Spacing
+	srcs: net:clknet_0_a net:clknet_0_b
+	bbox = (2.0000, 2.0000) - (2.0030, 2.0340) on Layer M5
+RPT
+cat > "$work/supply.rpt" <<'RPT'
+violation type: Metal Spacing
+	srcs: net:net46588 net:VSS
+	bbox = (180.6810, 39.9430) - (180.6840, 39.9770) on Layer M3
+RPT
+cat > "$work/mixed.rpt" <<'RPT'
+violation type: Short
+	srcs: obstruction:  net:clknet_0_a net:clknet_0_b
+	bbox = (1.0000, 1.0000) - (1.1000, 1.0200) on Layer M2
+RPT
+cat > "$work/unread.rpt" <<'RPT'
+violation type: Short
+	srcs: obstruction:  net:clknet_0_a
+	bbox = (1.0000, 1.0000) - (1.1000, 1.0200) on Layer M2
+	comment: a line of a format that the reading does not know
+RPT
+cat > "$work/no_sources.rpt" <<'RPT'
+violation type: Short
+	bbox = (1.0000, 1.0000) - (1.1000, 1.0200) on Layer M2
+RPT
+rm -f "$work/missing.rpt"
+
+expect empty "standing 0 with_obstructions 0"
+expect obstruction "standing 0 with_obstructions 1"
+expect two_nets "standing 1 with_obstructions 1"
+expect supply "standing 1 with_obstructions 0"
+expect mixed "standing 1 with_obstructions 0"
+expect unread "error: *is not read*"
+expect no_sources "error: *has no sources*"
+expect missing "error: *no report*"
+
+if [ $failed -ne 0 ]; then
+  echo "test: FAILED"
+  exit 1
+fi
+echo "test: PASSED"
