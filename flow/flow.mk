@@ -120,7 +120,7 @@ place-check-test: $(FLOW_STAMPS)/place.done
 	$(FLOW_SETTINGS) $(FLOW_LOCK) $(FLOW_ENV) $(PROJECT_ROOT)/tests/flow/check_place_test.sh \
 	  $(FLOW_WORK)/check_place_test
 
-# Show how the route stage reads the detailed router's violation reports (flow/drt_violations.tcl):
+# Show how the two-pass route reads the detailed router's violation reports (flow/drt_violations.tcl):
 # it fails on a missing report, an unread line and a violation without sources
 route-check-test:
 	sh $(PROJECT_ROOT)/tests/flow/route_violations_test.sh $(FLOW_WORK)/route_violations_test
@@ -128,12 +128,12 @@ route-check-test:
 # Clock tree, routing and the final views
 FLOW_CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/macro_clock.tcl flow/repair_timing.tcl
 FLOW_GRT_INPUTS = flow/grt_pre.tcl
-FLOW_ROUTE_INPUTS = flow/drt_pre.tcl flow/drt_trunks.tcl flow/fixed_wires.tcl flow/drt_violations.tcl flow/drt_route.tcl
+FLOW_ROUTE_INPUTS = flow/drt_pre.tcl
 FLOW_ECO_INPUTS = flow/eco.tcl
 FLOW_ECO_SLEW_INPUTS = flow/eco_slew.tcl
 FLOW_FINAL_INPUTS = flow/final_report_pre.tcl
 
-.PHONY: cts grt route eco eco-slew final
+.PHONY: cts grt route route-trunks eco eco-slew final
 
 cts: $(FLOW_STAMPS)/cts.done
 grt: $(FLOW_STAMPS)/grt.done
@@ -176,16 +176,28 @@ $(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/grt.key $(FLOW_STAMPS)/cts.done
 	$(FLOW_LOCK) $(FLOW_TIME) grt $(FLOW_ORFS) do-5_1_grt
 	@cp $< $@
 
-# Detailed route in two passes: the clock trunks alone, held to M6 and M7 and then FIXED
-# (flow/drt_trunks.tcl), then every other net around them with the flow's own detailed route
-# script (flow/drt_route.tcl)
+# Detailed route, with the clock trunks lifted to M6 and M7 ahead of it
+# The hook is named here rather than in flow/config.mk, whose content keys every stage.
 $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.key $(FLOW_STAMPS)/grt.done
+	$(FLOW_LOCK) $(FLOW_TIME) route $(FLOW_ORFS) PRE_DETAIL_ROUTE_TCL=$(PROJECT_ROOT)/flow/drt_pre.tcl \
+	  do-5_2_route
+	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_drt.odb
+	@cp $< $@
+
+# Detailed route in two passes, not part of the build: the clock trunks alone, held to M6 and M7
+# by routing obstructions outside pin windows and then FIXED (flow/drt_trunks.tcl), then every
+# other net around them (flow/drt_route.tcl). On the eleventh layout's global route it left
+# 112.8 um of clk_core trunk off M6 and M7 beyond one gcell of a pin against 199.4 um, but the
+# layout's sign-off run failed routing on one corner spacing between two signal nets on M3 that the
+# router did not report (runs/signoff_lanes2.rst, section Twelfth layout, a trial). It writes
+# 5_2_route.odb and 5_2_route_drt.odb over the route stage's; remove stamps/route.done and run
+# make final to return to the build's layout.
+route-trunks: $(FLOW_STAMPS)/grt.done
 	$(FLOW_LOCK) $(FLOW_TIME) route_trunks $(FLOW_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/drt_trunks.tcl \
 	  RUN_LOG_NAME_STEM=5_2_trunks
 	$(FLOW_LOCK) $(FLOW_TIME) route $(FLOW_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/drt_route.tcl \
 	  RUN_LOG_NAME_STEM=5_2_route
 	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_drt.odb
-	@cp $< $@
 
 # Transition fix on the routed database: swap the drivers of pins still over the limit on the
 # extracted parasitics to a faster threshold voltage in place, which keeps every wire, or else size
