@@ -249,3 +249,13 @@ dash means that the run did not reach the stage that gives the figure.
      - 0
      - 13,591 (standard cells)
      - `signoff_lanes2.rst`
+   * - ``lanes2`` twelfth layout, a trial: clock trunks routed alone first under obstructions outside pin windows, then FIXED (not taken)
+     - 31c532f (RTL b523e9b); reverted in bd783ff
+     - GDS, sign-off FAIL: routing (one corner spacing on M3 between two signal nets); open: bench, coverage, mutants, gatesim; 112.8 um of ``clk_core`` trunk off M6 and M7 beyond one gcell, against 199.4 um
+     - +60.7 (sign-off)
+     - 0
+     - +8.5 (sign-off, fast corner)
+     - 0
+     - 0 (DRC deck); 1 (routing check)
+     - 13,591 (standard cells)
+     - `signoff_lanes2.rst`

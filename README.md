@@ -12,8 +12,9 @@ derate.
 ![Routed layout](runs/routed_lanes2_eleventh.png)
 
 The block is **not signed off**. It has been laid out to GDS and a whole
-sign-off run has been made on eleven layouts (`runs/signoff_lanes2.rst`). On
-the eleventh, of the committed RTL and flow, every check of the layout passes:
+sign-off run has been made on twelve layouts (`runs/signoff_lanes2.rst`),
+the twelfth a trial of the route stage that was not taken. On the eleventh,
+of the committed RTL and flow, every check of the layout passes:
 timing, transitions, clocks, DRC, LVS, IR drop, equivalence and the
 comparison of the final netlist with the RTL; the whole run ends in SIGNOFF
 OPEN with 24 checks passed and the figures recorded. The project's clock
@@ -85,13 +86,14 @@ function or the outline, are all in the sixth, seventh and eighth layouts:
 
 The project needs the machine's `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys with
-`read_slang`, OpenROAD, Verilator, Icarus Verilog and Python 3.11 with pytest.
+`read_slang`, OpenROAD, Verilator, Icarus Verilog, Tcl (`tclsh`) and Python 3.11 with pytest.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: unit benches, model tests, `signoff run --only lock,design,bench,mutants,coverage`, the bench logs replayed against the Python model, the flow through placement with its checks and their tests on broken copies, and `signoff run --early` on the placed database. Its parts run four at a time (`CI_JOBS`), the benches beside the flow. It took 1,003 s from a clean checkout of commit 765cb43 on this machine, against an aim of 20 minutes (1,636 s at 49e3959, with the parts one after another and the ORFS stage reports written at floorplan and placement); timing- and routability-driven global placement alone takes about 8 of them |
+| `make ci` | The test command, run by `.ci/run`: unit benches, model tests, `signoff run --only lock,design,bench,mutants,coverage`, the bench logs replayed against the Python model, the flow through placement with its checks and their tests on broken copies, the reading of the router's violation reports on written cases (`make route-check-test`), and `signoff run --early` on the placed database. Its parts run four at a time (`CI_JOBS`), the benches beside the flow. It took 1,003 s from a clean checkout of commit 765cb43 on this machine, against an aim of 20 minutes (1,636 s at 49e3959, with the parts one after another and the ORFS stage reports written at floorplan and placement); timing- and routability-driven global placement alone takes about 8 of them |
 | `make place` | Synthesis, floorplan, power grid, scan swap, placement and scan stitching under `build/flow/lanes2/` |
 | `make cts grt route eco-slew final` | The later stages: clock tree, global route with the timing and transition repair, detailed route with the clock trunk guides lifted to M6 and M7 and widened past the power straps, the transition fix on the routed database (`flow/eco_slew.tcl`: drivers of pins still over the limit on the extracted parasitics swapped in place to a faster threshold voltage of the same layout, or else sized up with their nets routed again among the routed ones), final report and GDS |
+| `make route-trunks` | Not part of the build: the detailed route in two passes, the clock trunks alone first under routing obstructions on M2 to M5 outside a 0.5 um window at each trunk pin and then FIXED (`flow/drt_trunks.tcl`), then every other net around them (`flow/drt_route.tcl`); on the twelfth layout it left 112.8 um of trunk off M6 and M7 against 199.4 um, but that layout failed the routing check on one corner spacing between two signal nets |
 | `make eco` | Not part of the build: a repair on the routed database (`flow/eco.tcl`) that routes every net again; on the third layout it raised the pins over the transition limit from 13 to 25; `make eco-slew` in the build swaps cells in place where that serves, and otherwise routes only the nets of the cells that it resizes, though the router's passes then cover the whole block |
 | `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off run, the clock report, the cell, clock-wire and timing reports, the gate-level simulations and the hand-off views. From a clean checkout of commit 4a7f998 it took 9,781 s at eight threads and rebuilt the eleventh layout exactly (the same DEF, GDS records and sign-off figures), ending on the clock-wire check alone |
 | `make clock-report`, `make reports`, `make gate-reset`, `make gate-scan`, `make handoff` | The parts of `make signoff` on their own |
@@ -168,6 +170,16 @@ Open, each in `signoff/pending` or `runs/`:
   the router prefers to ten vias up to M6 and back, and it takes no layer
   range for one net; pins under an M6 or M7 power strap fail more than
   twice as often as the others (`runs/trials/clock_wire_causes.py`).
+  Routing the trunk nets alone first, under routing obstructions on M2 to
+  M5 outside a 0.5 um window at each trunk pin, and keeping their wires
+  FIXED while every other net was routed (`make route-trunks`, the twelfth
+  layout, commit 31c532f) left 112.8 um, most of it through the joined
+  windows of nearby pins among the clock gates; but the whole sign-off run
+  of that layout failed the routing check on one corner spacing between two
+  signal nets on M3 that the router had not reported, so the build keeps
+  the one-pass route (commit bd783ff). Cutting the joined windows apart
+  left 88.5 um but violations that the router did not clear
+  (`runs/trials/trunk_windows_cut.tcl`).
 - Hold at the fast corner is met with 8.9 ps on the eleventh layout, whose
   tree and global route repairs hold a 14 ps margin (3.3 ps on the ninth
   layout with 10 ps, 1.8 ps on the eighth), which leaves some margin for a
