@@ -1,7 +1,5 @@
 # Conduit-ICG detailed route, second pass: every other net, around the FIXED clock trunks
 #
-# Not part of the build: make route-trunks runs it after flow/drt_trunks.tcl.
-#
 # It loads 5_2_trunks.odb, written by the first pass (flow/drt_trunks.tcl), and then runs the flow's
 # own detailed route script, whose load of 5_1_grt.odb does nothing once a design is loaded. That
 # script routes, repairs antennas and writes 5_2_route.odb as in the flow's 5_2_route step. The

@@ -1,11 +1,5 @@
 # Conduit-ICG detailed route, first pass: the clock trunks alone, held to M6 and M7
 #
-# Not part of the build: make route-trunks runs it, with flow/drt_route.tcl after it. The twelfth
-# layout, routed this way, left 112.8 um of clk_core trunk off M6 and M7 beyond one gcell pitch of a
-# pin against 199.4 um on the eleventh, but its sign-off run failed routing on one corner spacing
-# between two signal nets on M3 that the router had not reported, so the build keeps the one-pass
-# route (runs/signoff_lanes2.rst, section Twelfth layout, a trial).
-#
 # The clock trunks must run on M6 and M7 only, and leaves may use lower layers (scripts/clock_wires.tcl
 # lists every trunk segment by layer). With the trunk guides lifted to M6 and M7 (flow/drt_pre.tcl),
 # the detailed router still ran some trunk wire on M2 to M5, most of it joining two tree cells of one

@@ -121,23 +121,27 @@ place-check-test: $(FLOW_STAMPS)/place.done
 	  $(FLOW_WORK)/check_place_test
 
 # Show how the two-pass route reads the detailed router's violation reports (flow/drt_violations.tcl):
-# it fails on a missing report, an unread line and a violation without sources
+# it fails on a missing report, an unread line and a violation without sources; and how the routing
+# ECO reads its net list (flow/drt_eco_list.tcl): it fails on a line without a reason, a net named
+# twice and a missing list
 route-check-test:
 	sh $(PROJECT_ROOT)/tests/flow/route_violations_test.sh $(FLOW_WORK)/route_violations_test
 
 # Clock tree, routing and the final views
 FLOW_CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/macro_clock.tcl flow/repair_timing.tcl
 FLOW_GRT_INPUTS = flow/grt_pre.tcl
-FLOW_ROUTE_INPUTS = flow/drt_pre.tcl
+FLOW_ROUTE_INPUTS = flow/drt_pre.tcl flow/drt_trunks.tcl flow/fixed_wires.tcl flow/drt_violations.tcl flow/drt_route.tcl
+FLOW_DRT_ECO_INPUTS = flow/drt_eco.tcl flow/drt_eco_list.tcl flow/drt_eco_nets.txt flow/drt_violations.tcl
 FLOW_ECO_INPUTS = flow/eco.tcl
 FLOW_ECO_SLEW_INPUTS = flow/eco_slew.tcl
 FLOW_FINAL_INPUTS = flow/final_report_pre.tcl
 
-.PHONY: cts grt route route-trunks eco eco-slew final
+.PHONY: cts grt route drt-eco eco eco-slew final
 
 cts: $(FLOW_STAMPS)/cts.done
 grt: $(FLOW_STAMPS)/grt.done
 route: $(FLOW_STAMPS)/route.done
+drt-eco: $(FLOW_STAMPS)/drt_eco.done
 eco: $(FLOW_STAMPS)/eco.done
 eco-slew: $(FLOW_STAMPS)/eco_slew.done
 final: $(FLOW_STAMPS)/final.done
@@ -158,7 +162,11 @@ $(FLOW_STAMPS)/eco.key: $(FLOW_STAMPS)/route.key flow-force
 	@cd $(PROJECT_ROOT) && { cat $<; sha256sum $(FLOW_ECO_INPUTS); } | sha256sum | cut -c1-64 > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-$(FLOW_STAMPS)/eco_slew.key: $(FLOW_STAMPS)/route.key flow-force
+$(FLOW_STAMPS)/drt_eco.key: $(FLOW_STAMPS)/route.key flow-force
+	@cd $(PROJECT_ROOT) && { cat $<; sha256sum $(FLOW_DRT_ECO_INPUTS); } | sha256sum | cut -c1-64 > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(FLOW_STAMPS)/eco_slew.key: $(FLOW_STAMPS)/drt_eco.key flow-force
 	@cd $(PROJECT_ROOT) && { cat $<; sha256sum $(FLOW_ECO_SLEW_INPUTS); } | sha256sum | cut -c1-64 > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
@@ -176,35 +184,33 @@ $(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/grt.key $(FLOW_STAMPS)/cts.done
 	$(FLOW_LOCK) $(FLOW_TIME) grt $(FLOW_ORFS) do-5_1_grt
 	@cp $< $@
 
-# Detailed route, with the clock trunks lifted to M6 and M7 ahead of it
-# The hook is named here rather than in flow/config.mk, whose content keys every stage.
+# Detailed route in two passes: the clock trunks alone, held to M6 and M7 by routing obstructions
+# outside pin windows and then FIXED (flow/drt_trunks.tcl), then every other net around them with
+# the flow's own detailed route script (flow/drt_route.tcl). The router's result is kept as
+# 5_2_route_pass.odb, which the routing ECO stage reads.
 $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.key $(FLOW_STAMPS)/grt.done
-	$(FLOW_LOCK) $(FLOW_TIME) route $(FLOW_ORFS) PRE_DETAIL_ROUTE_TCL=$(PROJECT_ROOT)/flow/drt_pre.tcl \
-	  do-5_2_route
-	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_drt.odb
-	@cp $< $@
-
-# Detailed route in two passes, not part of the build: the clock trunks alone, held to M6 and M7
-# by routing obstructions outside pin windows and then FIXED (flow/drt_trunks.tcl), then every
-# other net around them (flow/drt_route.tcl). On the eleventh layout's global route it left
-# 112.8 um of clk_core trunk off M6 and M7 beyond one gcell of a pin against 199.4 um, but the
-# layout's sign-off run failed routing on one corner spacing between two signal nets on M3 that the
-# router did not report (runs/signoff_lanes2.rst, section Twelfth layout, a trial). It writes
-# 5_2_route.odb and 5_2_route_drt.odb over the route stage's; remove stamps/route.done and run
-# make final to return to the build's layout.
-route-trunks: $(FLOW_STAMPS)/grt.done
 	$(FLOW_LOCK) $(FLOW_TIME) route_trunks $(FLOW_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/drt_trunks.tcl \
 	  RUN_LOG_NAME_STEM=5_2_trunks
 	$(FLOW_LOCK) $(FLOW_TIME) route $(FLOW_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/drt_route.tcl \
 	  RUN_LOG_NAME_STEM=5_2_route
+	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_pass.odb
+	@cp $< $@
+
+# Routing ECO: the nets of flow/drt_eco_nets.txt routed again among the routed ones
+# (flow/drt_eco.tcl). It reads 5_2_route_pass.odb and writes 5_2_route.odb, kept as
+# 5_2_route_drt.odb for the transition fix.
+$(FLOW_STAMPS)/drt_eco.done: $(FLOW_STAMPS)/drt_eco.key $(FLOW_STAMPS)/route.done
+	$(FLOW_LOCK) $(FLOW_TIME) drt_eco $(FLOW_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/drt_eco.tcl \
+	  RUN_LOG_NAME_STEM=5_2_route_eco
 	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_drt.odb
+	@cp $< $@
 
 # Transition fix on the routed database: swap the drivers of pins still over the limit on the
 # extracted parasitics to a faster threshold voltage in place, which keeps every wire, or else size
 # them up and route their nets again among the routed ones (flow/eco_slew.tcl).
-# It reads the route stage's copy 5_2_route_drt.odb and writes 5_2_route.odb, so it can run again,
+# It reads the routing ECO stage's copy 5_2_route_drt.odb and writes 5_2_route.odb, so it can run again,
 # and fill follows it.
-$(FLOW_STAMPS)/eco_slew.done: $(FLOW_STAMPS)/eco_slew.key $(FLOW_STAMPS)/route.done
+$(FLOW_STAMPS)/eco_slew.done: $(FLOW_STAMPS)/eco_slew.key $(FLOW_STAMPS)/drt_eco.done
 	$(FLOW_LOCK) $(FLOW_TIME) eco_slew_plan $(FLOW_ORFS) ECO_STEP=plan run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_slew.tcl \
 	  RUN_LOG_NAME_STEM=5_2_eco_slew_plan
 	$(FLOW_LOCK) $(FLOW_TIME) eco_slew_route $(FLOW_ORFS) ECO_STEP=route run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_slew.tcl \

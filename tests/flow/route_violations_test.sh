@@ -1,5 +1,6 @@
 #!/bin/sh
-# Reading of detailed route reports by flow/drt_violations.tcl, on written cases
+# Reading of detailed route reports by flow/drt_violations.tcl, and of the routing ECO's net list by
+# flow/drt_eco_list.tcl, on written cases
 # Usage: route_violations_test.sh WORK_DIR
 # An empty report and one whose only violation lies between one net and obstructions give no
 # standing violation; a short between two nets, a net against a supply net and a net against an
@@ -74,6 +75,38 @@ expect mixed "standing 1 with_obstructions 0"
 expect unread "error: *is not read*"
 expect no_sources "error: *has no sources*"
 expect missing "error: *no report*"
+
+# The net list of the routing ECO (flow/drt_eco_list.tcl): the committed list and a list of
+# comments alone are read; a line without its reason, a net named twice and a missing list fail.
+read_list() {
+  tclsh <<TCL
+source $root/flow/drt_eco_list.tcl
+if {[catch {::conduit_eco_nets $1} found]} {
+  puts "error: \$found"
+} else {
+  puts "nets [llength \$found]: [lmap entry \$found {lindex \$entry 0}]"
+}
+TCL
+}
+
+expect_list() {
+  got=$(read_list "$2")
+  case "$got" in
+    $3) echo "test: pass $1: $got" ;;
+    *) echo "test: FAIL $1: expected '$3', got '$got'"; failed=1 ;;
+  esac
+}
+
+printf '%s\n' '# comments only' '' '   # indented comment' > "$work/eco_comments.txt"
+printf '%s\n' '# one net lacks its reason' 'net1  # a reason' 'net2' > "$work/eco_no_reason.txt"
+printf '%s\n' 'net1  # a reason' 'net1  # the same net again' > "$work/eco_twice.txt"
+rm -f "$work/eco_missing.txt"
+
+expect_list eco_committed "$root/flow/drt_eco_nets.txt" "nets 2: net49658 net54554"
+expect_list eco_comments "$work/eco_comments.txt" "nets 0: "
+expect_list eco_no_reason "$work/eco_no_reason.txt" "error: *line 3 *is not a net and its reason*"
+expect_list eco_twice "$work/eco_twice.txt" "error: *names net1 again*"
+expect_list eco_missing "$work/eco_missing.txt" "error: *no net list*"
 
 if [ $failed -ne 0 ]; then
   echo "test: FAILED"
