@@ -259,3 +259,13 @@ dash means that the run did not reach the stage that gives the figure.
      - 0 (DRC deck); 1 (routing check)
      - 13,591 (standard cells)
      - `signoff_lanes2.rst`
+   * - ``lanes2`` thirteenth layout: the twelfth with the routing ECO (``make drt-eco``) on its two nets
+     - 0baf4cd (RTL b523e9b)
+     - GDS, sign-off OPEN, 24 passed; open: bench, coverage, mutants, gatesim; 112.8 um of ``clk_core`` trunk off M6 and M7 beyond one gcell, against 199.4 um on the eleventh
+     - +60.7 (sign-off)
+     - 0
+     - +8.5 (sign-off, fast corner)
+     - 0
+     - 0
+     - 13,591 (standard cells)
+     - `signoff_lanes2.rst`

@@ -9,12 +9,12 @@ draw packets to the GPU front end. It is one flat ASAP7 block with 16 register
 file macros, built for 800 MHz at the slow corner under a 15-year aging
 derate.
 
-![Routed layout](runs/routed_lanes2_eleventh.png)
+![Routed layout](runs/routed_lanes2_thirteenth.png)
 
 The block is **not signed off**. It has been laid out to GDS and a whole
-sign-off run has been made on twelve layouts (`runs/signoff_lanes2.rst`),
-the twelfth a trial of the route stage that was not taken. On the eleventh,
-of the committed RTL and flow, every check of the layout passes:
+sign-off run has been made on thirteen layouts (`runs/signoff_lanes2.rst`).
+On the thirteenth, of the committed RTL and flow, every check of the layout
+passes:
 timing, transitions, clocks, DRC, LVS, IR drop, equivalence and the
 comparison of the final netlist with the RTL; the whole run ends in SIGNOFF
 OPEN with 24 checks passed and the figures recorded. The project's clock
@@ -26,14 +26,17 @@ check. The open items are listed below and in `signoff/pending`.
 ## Targets and results
 
 Figures from the sign-off command come from the run named in the last column.
-`lanes2` is the eleventh layout, of the RTL of commit b523e9b (unchanged since)
-with the flow of commit e1282dd (`runs/signoff_lanes2.rst`). Its synthesis,
-floorplan and placement are those of the tenth layout, whose inputs are the
-same; `make final` built the rest. Its sign-off run is `signoff run
-signoff/conduit_icg.toml -j 8 --record --out build/signoff/full`, which wrote
-`runs/signoff.csv`; `make signoff` makes the same run without `--record`.
-`make signoff` from a clean checkout of commit 4a7f998 rebuilt the same
-layout and gave the same figures.
+`lanes2` is the thirteenth layout, of the RTL of commit b523e9b (unchanged
+since) with the flow of commit 0baf4cd (`runs/signoff_lanes2.rst`). Its
+synthesis, floorplan and placement are the tenth layout's and its tree and
+global route the eleventh's, whose inputs are the same; its route is the
+twelfth layout's two passes, and `make final` built the rest, the routing
+ECO included. Its sign-off run is `signoff run signoff/conduit_icg.toml -j 8
+--record --out build/signoff/full`, which wrote `runs/signoff.csv`; `make
+signoff` makes the same run without `--record`. `make signoff` from a clean
+checkout of commit 4a7f998 rebuilt the eleventh layout, of the one-pass
+route, with the same figures; it has not been run with the two-pass route
+and the routing ECO.
 Bench figures are the same on the RTL of c252d8a and of every later commit.
 
 | Target | Specification | Measured | Run and commit |
@@ -46,16 +49,16 @@ Bench figures are the same on the RTL of c252d8a and of every later commit.
 | Cells | about 50,000 planned | 83,148 after synthesis at L = 2 (82,898 at c252d8a) | `lanes2`, b523e9b |
 | Utilization at the floorplan | 52% | 52.4% | `make reports`, `lanes2` |
 | Outline | 1.6:1, long west to east | die 217.296 x 137.430 um, core 212.976 x 133.110 um | `lanes2`, c252d8a |
-| Setup slack, SS, OCV and aging | not negative | +57.4 ps (`func`), +659.2 ps (`shift`) | sign-off, `lanes2` |
-| Hold slack, SS, TT and FF | not negative | +15.5 ps (SS), +16.7 ps (TT), +8.9 ps (FF) | sign-off, `lanes2` |
-| Transition, signal and clock nets | 80 ps and 50 ps at every corner | no pin over at any corner (`make eco-slew` found none to fix); clock pins 22.7 ps at worst | sign-off, `lanes2` |
-| Port registers near the mean clock arrival | within 62.5 ps | 19.7 ps | sign-off, `lanes2` |
-| Macro clock lead over the earliest driving register (R8) | about 70 ps at FF, at least 49 ps | +53.0 to +78.8 ps at FF, +82.9 to +122.9 ps at SS (pass) | `make clock-report`, `lanes2` |
-| Clock trunks on M6 and M7 | M6 and M7 only | `clk_core` 199 um on M2 to M5 beyond pin access (fail, 224 problems) | `make reports`, `lanes2` |
-| Static IR drop | 2.5% a rail | 1.44% (10.10 mV) at worst | sign-off, `lanes2` |
+| Setup slack, SS, OCV and aging | not negative | +60.7 ps (`func`), +663.8 ps (`shift`) | sign-off, `lanes2` |
+| Hold slack, SS, TT and FF | not negative | +13.7 ps (SS), +14.8 ps (TT), +8.5 ps (FF) | sign-off, `lanes2` |
+| Transition, signal and clock nets | 80 ps and 50 ps at every corner | no pin over at any corner (`make eco-slew` found none to fix); clock pins 22.9 ps at worst | sign-off, `lanes2` |
+| Port registers near the mean clock arrival | within 62.5 ps | 19.3 ps | sign-off, `lanes2` |
+| Macro clock lead over the earliest driving register (R8) | about 70 ps at FF, at least 49 ps | +51.8 to +78.8 ps at FF, +81.6 to +122.9 ps at SS (pass) | `make clock-report`, `lanes2` |
+| Clock trunks on M6 and M7 | M6 and M7 only | `clk_core` 112.8 um on M2 to M5 beyond pin access (fail, 130 problems) | `make reports`, `lanes2` |
+| Static IR drop | 2.5% a rail | 1.44% (10.08 mV) at worst | sign-off, `lanes2` |
 | DRC, LVS, routing | clean | 0 DRC violations, LVS and routing pass | sign-off, `lanes2` |
 | SLVT share of cells | at most 25% | 1.8% | `make reports`, `lanes2` |
-| Power on the workload | | 132.4 mW at TT, 103 mW of it the macros' estimate | sign-off, `lanes2` |
+| Power on the workload | | 132.3 mW at TT, 103 mW of it the macros' estimate | sign-off, `lanes2` |
 | RTL against the final netlist | every register proved | passes; 16 of 44,787 compare points rest on random runs | sign-off, `lanes2` |
 
 `FILTER_LANES` is 2. At 4 lanes the trial synthesis gave 87,253 cells and at 2
@@ -90,12 +93,11 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys with
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: unit benches, model tests, `signoff run --only lock,design,bench,mutants,coverage`, the bench logs replayed against the Python model, the flow through placement with its checks and their tests on broken copies, the reading of the router's violation reports on written cases (`make route-check-test`), and `signoff run --early` on the placed database. Its parts run four at a time (`CI_JOBS`), the benches beside the flow. It took 978 s from a clean checkout of commit bd783ff on this machine, against an aim of 20 minutes (1,003 s at 765cb43, 1,636 s at 49e3959, with the parts one after another and the ORFS stage reports written at floorplan and placement); timing- and routability-driven global placement alone takes about 8 of them |
+| `make ci` | The test command, run by `.ci/run`: unit benches, model tests, `signoff run --only lock,design,bench,mutants,coverage`, the bench logs replayed against the Python model, the flow through placement with its checks and their tests on broken copies, the reading of the router's violation reports and of the routing ECO's net list on written cases (`make route-check-test`), and `signoff run --early` on the placed database. Its parts run four at a time (`CI_JOBS`), the benches beside the flow. It took 978 s from a clean checkout of commit bd783ff on this machine, against an aim of 20 minutes (1,003 s at 765cb43, 1,636 s at 49e3959, with the parts one after another and the ORFS stage reports written at floorplan and placement); timing- and routability-driven global placement alone takes about 8 of them |
 | `make place` | Synthesis, floorplan, power grid, scan swap, placement and scan stitching under `build/flow/lanes2/` |
-| `make cts grt route eco-slew final` | The later stages: clock tree, global route with the timing and transition repair, detailed route with the clock trunk guides lifted to M6 and M7 and widened past the power straps, the transition fix on the routed database (`flow/eco_slew.tcl`: drivers of pins still over the limit on the extracted parasitics swapped in place to a faster threshold voltage of the same layout, or else sized up with their nets routed again among the routed ones), final report and GDS |
-| `make route-trunks` | Not part of the build: the detailed route in two passes, the clock trunks alone first under routing obstructions on M2 to M5 outside a 0.5 um window at each trunk pin and then FIXED (`flow/drt_trunks.tcl`), then every other net around them (`flow/drt_route.tcl`); on the twelfth layout it left 112.8 um of trunk off M6 and M7 against 199.4 um, but that layout failed the routing check on one corner spacing between two signal nets |
+| `make cts grt route drt-eco eco-slew final` | The later stages: clock tree, global route with the timing and transition repair, detailed route in two passes with the clock trunk guides lifted to M6 and M7 and widened past the power straps (the clock trunks alone first, under routing obstructions on M2 to M5 outside a 0.5 um window at each trunk pin, then FIXED, `flow/drt_trunks.tcl`; then every other net around them, `flow/drt_route.tcl`), the routing ECO (`flow/drt_eco.tcl`: the nets of `flow/drt_eco_nets.txt`, each with the finding that names it, routed again among the routed ones), the transition fix on the routed database (`flow/eco_slew.tcl`: drivers of pins still over the limit on the extracted parasitics swapped in place to a faster threshold voltage of the same layout, or else sized up with their nets routed again among the routed ones), final report and GDS |
 | `make eco` | Not part of the build: a repair on the routed database (`flow/eco.tcl`) that routes every net again; on the third layout it raised the pins over the transition limit from 13 to 25; `make eco-slew` in the build swaps cells in place where that serves, and otherwise routes only the nets of the cells that it resizes, though the router's passes then cover the whole block |
-| `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off run, the clock report, the cell, clock-wire and timing reports, the gate-level simulations and the hand-off views. From a clean checkout of commit 4a7f998 it took 9,781 s at eight threads and rebuilt the eleventh layout exactly (the same DEF, GDS records and sign-off figures), ending on the clock-wire check alone |
+| `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off run, the clock report, the cell, clock-wire and timing reports, the gate-level simulations and the hand-off views. From a clean checkout of commit 4a7f998 it took 9,781 s at eight threads and rebuilt the eleventh layout exactly (the same DEF, GDS records and sign-off figures), ending on the clock-wire check alone; that was the one-pass route, and the two-pass route with the routing ECO has not been rebuilt from a clean checkout. Its route stage took 1,411 s and 4,487 s for the two passes and the routing ECO 1,866 s, against 3,508 s for the one pass |
 | `make clock-report`, `make reports`, `make gate-reset`, `make gate-scan`, `make handoff` | The parts of `make signoff` on their own |
 | `make clock-report-test`, `make reports-test`, `make gate-test` | The project's own scripts, each shown failing on a broken input |
 
@@ -146,41 +148,37 @@ Open, each in `signoff/pending` or `runs/`:
   above zero (no bubble) and within the few cycles that the 16-cycle latency
   leaves. Letting reads run ahead on past culls took the worst latency to
   28 to 30 cycles.
-- Clock trunks: 199 um of the `clk_core` trunk is on M2 to M5 beyond one
-  gcell of a pin on the eleventh layout (224 um on the ninth, 213 um on the
-  eighth), most of it within four gcells of a pin, and 0.5 um of the
-  `clk_reg` trunk. The detailed route stage lifts the trunk guides to M6 and
-  M7 and widens them past the power straps (21 um more than four gcells from
-  a pin, against 178 um with one-gcell guides), and the transition fix swaps
-  drivers in place, so that no later router pass moves the trunks (391 um on
-  the seventh layout, whose fix routed again). The detailed router still
-  leaves the guides beside pins, more often on the nets with the tree
-  builder's double-spacing rule, but a route with that rule kept on M6 and M7
-  only left 206 um (`runs/trials/ndr_lower_layers.tcl`). Routing the trunk
-  nets again on a routed database left more wire off M6 and M7
-  (`runs/trials/trunk_reroute.tcl`). Of the 199 um, 84 um lies on the nets
-  under the 64 clock gates of the valid bits, which drive only buffers; gates
-  driving their 32 registers directly would make them leaf nets, but even the
-  largest gate gives 57.1 ps of clock transition at the slow corner against
-  50 ps (`runs/trials/gate_direct_drive.tcl`). Routing the trunk nets alone
-  on a board with no signal wire left 238 um off M6 and M7
-  (`runs/trials/trunk_first.tcl`), so signal wires over the pins are not
-  what sends the trunks down. Of the 199 um, 122 um joins two tree cells of
-  one trunk net that stand 1 to 6 gcells apart, mostly on M2 and M3, which
-  the router prefers to ten vias up to M6 and back, and it takes no layer
-  range for one net; pins under an M6 or M7 power strap fail more than
-  twice as often as the others (`runs/trials/clock_wire_causes.py`).
-  Routing the trunk nets alone first, under routing obstructions on M2 to
-  M5 outside a 0.5 um window at each trunk pin, and keeping their wires
-  FIXED while every other net was routed (`make route-trunks`, the twelfth
-  layout, commit 31c532f) left 112.8 um, most of it through the joined
-  windows of nearby pins among the clock gates; but the whole sign-off run
-  of that layout failed the routing check on one corner spacing between two
-  signal nets on M3 that the router had not reported, so the build keeps
-  the one-pass route (commit bd783ff). Cutting the joined windows apart
+- Clock trunks: 112.8 um of the `clk_core` trunk is on M2 to M5 beyond one
+  gcell of a pin on the thirteenth layout (130 problems: 86.3 um one to two
+  gcells from a pin, 22.1 um two to four, 4.3 um four to eight, none
+  farther), and none of the `clk_reg` trunk. The route stage routes the
+  trunk nets alone first, under routing obstructions on M2 to M5 outside a
+  0.5 um window at each trunk pin, and keeps their wires FIXED while every
+  other net is routed. Windows of nearby pins join: of the 112.8 um, 71.9 um
+  has both ends within the windows of its own net's pins, where two of them
+  join, and 40.9 um reaches into the windows of other trunk nets' pins, most
+  of it on the nets under the 64 clock gates of the valid bits
+  (`runs/trials/trunk_window_classes.tcl`). Cutting the joined windows apart
   left 88.5 um but violations that the router did not clear
-  (`runs/trials/trunk_windows_cut.tcl`).
-- Hold at the fast corner is met with 8.9 ps on the eleventh layout, whose
+  (`runs/trials/trunk_windows_cut.tcl`). The one-pass route, with the trunk
+  guides lifted to M6 and M7 and widened past the power straps, left 199 um
+  on the eleventh layout (224 um on the ninth, 213 um on the eighth), most
+  of it joining two tree cells of one trunk net 1 to 6 gcells apart, which
+  the router prefers to ten vias up to M6 and back; it takes no layer range
+  for one net (`runs/trials/clock_wire_causes.py`). Other trials: the tree
+  builder's double-spacing rule kept on M6 and M7 only left 206 um
+  (`runs/trials/ndr_lower_layers.tcl`); routing the trunk nets again on a
+  routed database left more (`runs/trials/trunk_reroute.tcl`); routing them
+  alone on a board with no signal wire and no obstruction left 238 um
+  (`runs/trials/trunk_first.tcl`); gates driving their 32 registers directly,
+  which would make their nets leaves, give 57.1 ps of clock transition at the
+  slow corner against 50 ps even with the largest gate
+  (`runs/trials/gate_direct_drive.tcl`). The twelfth layout, the two-pass
+  route without the routing ECO, failed the routing check on one corner
+  spacing between two signal nets that the router had not reported; the
+  routing ECO stage routes those two nets again.
+- Hold at the fast corner is met with 8.5 ps on the thirteenth layout (8.9
+  ps on the eleventh), whose
   tree and global route repairs hold a 14 ps margin (3.3 ps on the ninth
   layout with 10 ps, 1.8 ps on the eighth), which leaves some margin for a
   top that times this block flat. The tree stage inserted 6,000 hold
@@ -191,7 +189,8 @@ Open, each in `signoff/pending` or `runs/`:
   crashed in the router (`runs/trials/hold_special_nets.tcl`), and a stage
   that routes the changed nets in a copy read from DEF stopped with 8
   violations left (`runs/trials/hold_eco/`).
-- Setup at SS is +57.4 ps on the eleventh layout, +39.7 ps on the ninth,
+- Setup at SS is +60.7 ps on the thirteenth layout, +57.4 ps on the
+  eleventh, +39.7 ps on the ninth,
   +52.7 ps on the eighth, +52.2 ps on the seventh, +48.2 ps on the sixth and
   +87.4 ps on the fifth: about 40 ps of the margin moves from one build to
   the next, with a new tree or a new synthesis.
