@@ -198,7 +198,10 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.key $(FLOW_STAMPS)/grt.done
 
 # Routing ECO: the nets of flow/drt_eco_nets.txt routed again among the routed ones
 # (flow/drt_eco.tcl). It reads 5_2_route_pass.odb and writes 5_2_route.odb, kept as
-# 5_2_route_drt.odb for the transition fix.
+# 5_2_route_drt.odb for the transition fix. The list names nets of the route that the committed
+# route stage gives; a route made from other inputs names its nets otherwise, so its list must be
+# made again from the sign-off routing check of that route, and the stage stops on a net that the
+# design lacks.
 $(FLOW_STAMPS)/drt_eco.done: $(FLOW_STAMPS)/drt_eco.key $(FLOW_STAMPS)/route.done
 	$(FLOW_LOCK) $(FLOW_TIME) drt_eco $(FLOW_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/drt_eco.tcl \
 	  RUN_LOG_NAME_STEM=5_2_route_eco
