@@ -131,7 +131,7 @@ changes above; the testbench (11 of its 12 runs pass, 15 of the 16 items of the 
 the flow to GDS; whole sign-off runs in both modes, on the last of which
 every layout, timing and equivalence check passes, the RTL comparison and
 the transition limits included; the macro clock lead of R8, which the clock
-report holds at both corners (+53.0 ps at worst at the fast corner, against
+report holds at both corners (+51.8 ps at worst at the fast corner, against
 the 49 ps needed); the gate-level reset and scan shift simulations, the SLVT,
 utilization, clock and aging timing reports, and the hand-off views.
 
