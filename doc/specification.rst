@@ -804,6 +804,17 @@ pacing of R1, and the draw rate falls by about the culled share (860 draws a
 kilocycle in the ``stride20`` run, a listed miss). Letting reads run ahead by
 the culls seen so far took the worst latency to 28 to 30 cycles.
 
+Holding ``axi_rready`` low, which the plan does not do, would keep the surplus
+in the fabric, where the latency has not yet started, but by the following
+reckoning it would not close the gap either. A cull is known at edge 4 of the
+table in `Latency`_, so a ready output driven from a register acts about five
+cycles after the records that called for it. In those five cycles about eight
+records are accepted at a stride of 5 dwords, 6.4 survivors on average with a
+standard deviation of sqrt(8 x 0.2 x 0.8) = 1.1. For no bubble over hundreds
+of such intervals the queue ahead of the filter would have to hold about three
+survivors, and the measured worst latency of 15 cycles leaves room for one. No
+such design was built or simulated.
+
 Short descriptors
 ~~~~~~~~~~~~~~~~~
 
