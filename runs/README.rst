@@ -2,7 +2,8 @@ Conduit-ICG runs
 ================
 
 Each row is one run of the flow on the full design. The testbench's runs are
-recorded in `bench_c252d8a.rst`. Slack is at the slow
+recorded in `bench_c252d8a.rst`, and its checks for the
+mutation survivors, with a preview of coverage and mutants, in `bench_checks.rst`. Slack is at the slow
 corner in mode ``func`` with OCV, the aging derate and uncertainty, in ps. A
 dash means that the run did not reach the stage that gives the figure.
 

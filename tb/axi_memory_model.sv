@@ -25,6 +25,8 @@ module axi_memory_model
   int latency = 40;
   int ar_stall_percent = 0;
   int r_gap_percent = 0;
+  int fabric_charge = 0;
+  int paced_bursts = 0;
 
   burst_t bursts[$];
   int beat_in_burst = 0;
@@ -95,6 +97,7 @@ module axi_memory_model
       beat_in_burst = 0;
       cycles_out_of_reset = 0;
       request_waiting = 0;
+      fabric_charge = 0;
     end else begin
       cycles_out_of_reset++;
 
@@ -102,6 +105,18 @@ module axi_memory_model
       if (request_waiting && (!axi_arvalid || axi_araddr != waiting_address || axi_arlen != waiting_length))
         fail("axi_arvalid dropped or its address changed before axi_arready");
       if (axi_arvalid && axi_arready) take_request(axi_araddr, axi_arlen);
+
+      // Check the fabric charge
+      // Only bursts of two beats or more are judged, because those are always data, and only without
+      // address stalls, which would bunch the handshakes.
+      if (axi_arvalid && axi_arready && axi_arlen > 0 && ar_stall_percent == 0) begin
+        if (fabric_charge > 1)
+          fail($sformatf("burst at %010h of %0d beats issued with %0d beats still owed by the fabric",
+                         axi_araddr, axi_arlen + 1, fabric_charge));
+        paced_bursts++;
+      end
+      if (fabric_charge > 0) fabric_charge--;
+      if (axi_arvalid && axi_arready) fabric_charge += int'(axi_arlen) + 1;
       request_waiting = axi_arvalid && !axi_arready;
       waiting_address = axi_araddr;
       waiting_length = axi_arlen;

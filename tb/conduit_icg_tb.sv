@@ -10,6 +10,12 @@ module conduit_icg_tb;
   localparam int WRITE_ACK_LIMIT = 64;
   localparam int READ_ACK_LIMIT = 3;
 
+  // The round trip that sizes the read window also spans the block's own stages, up to READ_STAGES cycles.
+  // With cmd_ready low, up to DOWNSTREAM_DRAWS draws fit past the aligner: the output FIFO, the 16 credited
+  // groups and a few registers.
+  localparam int READ_STAGES = 16;
+  localparam int DOWNSTREAM_DRAWS = 128 + 16 + 8;
+
   localparam logic [15:0] IDENTITY = 16'h0000;
   localparam logic [15:0] CONTROL = 16'h0004;
   localparam logic [15:0] ADDRESS_HIGH = 16'h0008;
@@ -487,10 +493,54 @@ module conduit_icg_tb;
     stim.add_record(32'd60, 32'd1, 32'd3, 32'd1200, 32'd6);
     offer(stim.build(address_high, 1, 1, 7));
     drain("base vertex");
+
+    sweep_shadow();
+  endtask
+
+  // Sweep the whole shadow
+  task automatic sweep_shadow();
+    logic [31:0] values [2048];
+    int first;
+    int sent;
+
+    foreach (values[r]) values[r] = $urandom;
+    for (int r = 0; r < 2048; r++) stim.add_entry(r, values[r]);
+    offer(stim.build(address_high, 0, 0, 5));
+    drain("shadow sweep");
+
+    // Repeat every value
+    first = board.log.beats.size();
+    for (int r = 0; r < 2048; r++) stim.add_entry(r, values[r]);
+    offer(stim.build(address_high, 0, 0, 5));
+    drain("shadow sweep repeated");
+    if (board.log.beats.size() != first)
+      fail($sformatf("shadow sweep repeated: %0d beats sent for unchanged registers, the first:%s",
+                     board.log.beats.size() - first, describe_beat(board.log.beats[first])));
+
+    // Change every value
+    first = board.log.beats.size();
+    for (int r = 0; r < 2048; r++) stim.add_entry(r, ~values[r]);
+    offer(stim.build(address_high, 0, 0, 5));
+    drain("shadow sweep changed");
+    sent = 0;
+    for (int b = first; b < board.log.beats.size(); b++) sent += board.log.values[b];
+    if (sent != 2048) fail($sformatf("shadow sweep changed: %0d values sent, expected 2048", sent));
+
+    // Repeat every value after an invalidate
+    write_register(SHADOW_INVALIDATE, 32'h1);
+    first = board.log.beats.size();
+    for (int r = 0; r < 2048; r++) stim.add_entry(r, ~values[r]);
+    offer(stim.build(address_high, 0, 0, 5));
+    drain("shadow sweep invalidated");
+    sent = 0;
+    for (int b = first; b < board.log.beats.size(); b++) sent += board.log.values[b];
+    if (sent != 2048) fail($sformatf("shadow sweep invalidated: %0d values sent, expected 2048", sent));
   endtask
 
   // Shadow invalidate, alone and under traffic
   task automatic test_invalidate();
+    logic [31:0] value;
+
     start_up();
 
     // Same write before and after an invalidate
@@ -510,6 +560,20 @@ module conduit_icg_tb;
     repeat (30) @(posedge clk_core);
     write_register(SHADOW_INVALIDATE, 32'h1);
     drain("invalidate under one descriptor");
+
+    // Repeat writes after an invalidate
+    // The writes in between go to the seven other banks and leave the bank of the repeated register idle.
+    for (int gap = 0; gap < 8; gap++) begin
+      write_register(SHADOW_INVALIDATE, 32'h1);
+      for (int r = 0; r < 16; r++) begin
+        value = $urandom;
+        stim.add_entry(r, value);
+        for (int f = 1; f <= gap; f++) stim.add_entry(12'h400 + 16 * (f % 8) + r, $urandom);
+        stim.add_entry(r, value);
+      end
+      offer(stim.build(address_high, 0, 0, 5));
+      drain($sformatf("rewrite after %0d other writes", gap));
+    end
 
     // Invalidates under random traffic
     for (int d = 0; d < 24; d++) offer(stim.random_descriptor(address_high, 30, 30, 10, 64));
@@ -728,6 +792,14 @@ module conduit_icg_tb;
     stim.add_draws(5);
     offer(stim.build(address_high, 5, 0, 5));
 
+    // Counts above an odd maximum
+    stim.add_draws(13);
+    offer(stim.build(address_high, 1000, 13, 5));
+    stim.add_draws(7);
+    offer(stim.build(address_high, 8, 7, 6));
+    stim.add_draws(255);
+    offer(stim.build(address_high, 32'h0001_0000, 255, 8));
+
     // Arguments over 4 KB boundaries and over the end of the window
     stim.add_draws(300, 10);
     offer(stim.build(address_high, 300, 300, 7, 32'h0070_0FEC));
@@ -814,12 +886,103 @@ module conduit_icg_tb;
     memory.ar_stall_percent = 40;
     for (int d = 0; d < 10; d++) offer(stim.random_descriptor(address_high, 80, 40, 12, 128));
     drain("backpressure");
+
+    sink.mode = READY_ALWAYS;
+    memory.r_gap_percent = 0;
+    memory.ar_stall_percent = 0;
+    check_read_window();
+    check_fabric_pacing();
+    check_split_runs();
+  endtask
+
+  // Bound the reads behind a stalled command port
+  task automatic check_read_window();
+    int round_trip;
+    int window;
+    int limit;
+    int requested;
+
+    memory.latency = 70;
+    sink.mode = READY_HELD_LOW;
+    stim.add_draws(600);
+    offer(stim.build(address_high, 600, 600, 5));
+    repeat (3000) @(posedge clk_core);
+
+    round_trip = memory.latency + READ_STAGES;
+    window = (lanes * (round_trip + 8) + 64) / lanes;
+    limit = window + DOWNSTREAM_DRAWS + 3;
+    requested = 0;
+    foreach (board.draw_blocks[d])
+      if (memory.image.request_cycle.exists(board.draw_blocks[d])) requested++;
+    $display("read window: %0d records read with cmd_ready low, the limit is %0d", requested, limit);
+    if (requested > limit)
+      fail($sformatf("read window: %0d records read with cmd_ready low, the limit is %0d", requested, limit));
+    if (requested < DOWNSTREAM_DRAWS)
+      fail($sformatf("read window: only %0d records read, too few to fill the stalled output", requested));
+
+    sink.mode = READY_ALWAYS;
+    drain("read window");
+    memory.latency = 35;
+  endtask
+
+  // Read records wider than a beat
+  // The fabric returns one beat a cycle, so it sets the read rate here and not the filter.
+  task automatic check_fabric_pacing();
+    int first;
+
+    first = memory.paced_bursts;
+    stim.add_draws(150);
+    offer(stim.build(address_high, 150, 150, 16));
+    stim.add_draws(100);
+    offer(stim.build(address_high, 100, 100, 24));
+    drain("wide records");
+    $display("fabric pacing: %0d bursts checked", memory.paced_bursts - first);
+    if (memory.paced_bursts - first < 20)
+      fail($sformatf("fabric pacing: only %0d bursts checked", memory.paced_bursts - first));
+  endtask
+
+  // Split runs behind a full FIFO
+  task automatic check_split_runs();
+    int start;
+    int length;
+    int draws;
+    int stalls;
+
+    // Offer every pair of run lengths
+    sink.mode = READY_HELD_LOW;
+    for (int d = 0; d < 84; d++) begin
+      start = $urandom % 1024;
+      for (int e = 0; e <= d % 7; e++) stim.add_entry(start + e, $urandom);
+      start = 1024 + $urandom % 1000;
+      length = 1 + d / 7 % 3;
+      for (int e = 0; e < length; e++) stim.add_entry(start + e, $urandom);
+      draws = 1 + $urandom % 2;
+      stim.add_draws(draws);
+      offer(stim.build(address_high, draws, draws, 5 + $urandom % 4));
+    end
+    repeat (1500) @(posedge clk_core);
+
+    // Take one beat in ten cycles to keep the output FIFO full and the packer waiting at most bundles
+    sink.mode = READY_RANDOM;
+    sink.ready_percent = 10;
+    stalls = 0;
+    while (offers.size() > 0 || cmd_valid) begin
+      @(posedge clk_core);
+      if (cmd_valid && !cmd_ready) stalls++;
+    end
+    $display("split runs: %0d cycles with cmd_valid high and cmd_ready low", stalls);
+    drain("split runs under backpressure");
+    sink.mode = READY_ALWAYS;
   endtask
 
   // Register map, ADDRESS_HIGH and ENABLE changes
   task automatic test_registers();
     logic [31:0] value;
     int held;
+    int waited;
+    int unread;
+    logic [127:0] queued [8];
+    logic [7:0] queued_high;
 
     start_up(0);
 
@@ -891,6 +1054,45 @@ module conduit_icg_tb;
     repeat (100) @(posedge clk_core);
     sink.mode = READY_ALWAYS;
     drain("ADDRESS_HIGH while queued");
+    sink.check_latency = 1;
+
+    // ADDRESS_HIGH changed with the queue full
+    // Each round queues eight long descriptors behind a stalled command port, then four with every address
+    // bit flipped. The second round starts four slots on, which puts a descriptor with unread data in every
+    // slot at the moment the first flipped one is accepted.
+    sink.check_latency = 0;
+    for (int round = 0; round < 2; round++) begin
+      sink.mode = READY_HELD_LOW;
+      for (int d = 0; d < 8; d++) begin
+        stim.add_draws(300);
+        queued[d] = stim.build(address_high, 300, 300, 8);
+        offer(queued[d]);
+      end
+      queued_high = address_high;
+      wait_offers_taken();
+      write_register(ADDRESS_HIGH, {24'h0, ~address_high});
+      for (int d = 0; d < 4; d++) begin
+        stim.add_draws(10);
+        offer(stim.build(address_high, 10, 10, 5));
+      end
+      repeat (20) @(posedge clk_core);
+      if (offers.size() != 4) fail($sformatf("round %0d: a descriptor was accepted into a full queue", round));
+
+      // Count the unread descriptors
+      sink.mode = READY_ALWAYS;
+      waited = 0;
+      while (offers.size() == 4 && waited < 5000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      unread = 0;
+      for (int d = 0; d < 8; d++)
+        if (!memory.image.request_cycle.exists(block_of(queued_high, queued[d][31:0]))) unread++;
+      $display("round %0d: %0d queued descriptors unread when ADDRESS_HIGH %02h went in", round, unread,
+               address_high);
+      if (unread < 5) fail($sformatf("round %0d: only %0d queued descriptors still unread", round, unread));
+      drain($sformatf("ADDRESS_HIGH with the queue full, round %0d", round));
+    end
     sink.check_latency = 1;
 
     // ENABLE cleared mid-descriptor
