@@ -127,7 +127,8 @@ when the content of their inputs changes.
 
 Closed: the specification, interface, integration notes and review table;
 the reference model; the RTL of every unit, frozen, with the three later
-changes above; the testbench (11 of its 12 runs pass, 15 of the 16 items of the `bench` check); the constraints by mode;
+changes above; the testbench (11 of its 12 runs pass, 15 of the 16 items of the `bench` check),
+with a check for each mutation survivor that a preview found; the constraints by mode;
 the flow to GDS; whole sign-off runs in both modes, on the last of which
 every layout, timing and equivalence check passes, the RTL comparison and
 the transition limits included; the macro clock lead of R8, which the clock
@@ -140,14 +141,21 @@ Open, each in `signoff/pending` or `runs/`:
 - The `stride20` run misses the culled-draw rate (860 against 1,000 draws a
   kilocycle). Because every run must pass first, `mutants` and `coverage`
   have not been judged, and `gatesim` passes every other run on both
-  netlists but fails there too.
+  netlists but fails there too. A preview with `stride20` left out of
+  `design.json` reached 99.53% of lines and 99.11% of branches and caught 29
+  of 30 mutants and 20 of 20 in control logic, after the bench got a check
+  for each survivor (`runs/bench_checks.rst`), so `stride20` is the one item
+  that keeps these four checks open.
 - The `stride20` miss comes from the requirements themselves, as far as
   this design can tell: a cull is known only when its record arrives a round
   trip after the read, so reads issued for one survivor a cycle bring a
   random number of survivors, and no pacing keeps the filter's backlog both
   above zero (no bubble) and within the few cycles that the 16-cycle latency
   leaves. Letting reads run ahead on past culls took the worst latency to
-  28 to 30 cycles.
+  28 to 30 cycles. Holding `axi_rready` low to keep the surplus in the
+  fabric would, by the reckoning in `doc/specification.rst` (section Read
+  pacing), still need about three survivors queued where the latency leaves
+  room for one; no such design was built.
 - Clock trunks: 112.8 um of the `clk_core` trunk is on M2 to M5 beyond one
   gcell of a pin on the thirteenth layout (130 problems: 86.3 um one to two
   gcells from a pin, 22.1 um two to four, 4.3 um four to eight, none
@@ -173,7 +181,13 @@ Open, each in `signoff/pending` or `runs/`:
   (`runs/trials/trunk_first.tcl`); gates driving their 32 registers directly,
   which would make their nets leaves, give 57.1 ps of clock transition at the
   slow corner against 50 ps even with the largest gate
-  (`runs/trials/gate_direct_drive.tcl`). The twelfth layout, the two-pass
+  (`runs/trials/gate_direct_drive.tcl`); one buffer beside each gate gives
+  37.7 to 44.4 ps, which would take the 60.6 um under the gates off the
+  lower layers and leave 52.2 um on the register tree
+  (`runs/trials/gate_single_buffer.tcl`, not built); trunk pin windows of
+  0.25 um in place of 0.5 um left 73.6 um and 79 spacing violations with
+  the supplies (`runs/signoff_lanes2.rst`, section Trial: trunk pin windows
+  of 0.25 um). The twelfth layout, the two-pass
   route without the routing ECO, failed the routing check on one corner
   spacing between two signal nets that the router had not reported; the
   routing ECO stage routes those two nets again.
