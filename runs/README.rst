@@ -270,3 +270,13 @@ dash means that the run did not reach the stage that gives the figure.
      - 0
      - 13,591 (standard cells)
      - `signoff_lanes2.rst`
+   * - ``lanes2`` thirteenth layout rebuilt by ``make signoff`` from a clean checkout (the layout of the build)
+     - 1875e89 (RTL b523e9b)
+     - GDS, whole sign-off run and own scripts, 12,492 s; placement and trunk wires the same, 8,657 nets routed otherwise; sign-off OPEN, 24 passed; open: bench, coverage, mutants, gatesim
+     - +60.8 (sign-off)
+     - 0
+     - +9.2 (sign-off, fast corner)
+     - 0
+     - 0
+     - 13,591 (standard cells)
+     - `signoff_lanes2.rst`

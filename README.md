@@ -9,7 +9,7 @@ draw packets to the GPU front end. It is one flat ASAP7 block with 16 register
 file macros, built for 800 MHz at the slow corner under a 15-year aging
 derate.
 
-![Routed layout](runs/routed_lanes2_thirteenth.png)
+![Routed layout](runs/routed_lanes2_rebuilt.png)
 
 The block is **not signed off**. It has been laid out to GDS and a whole
 sign-off run has been made on thirteen layouts (`runs/signoff_lanes2.rst`).
@@ -26,17 +26,15 @@ check. The open items are listed below and in `signoff/pending`.
 ## Targets and results
 
 Figures from the sign-off command come from the run named in the last column.
-`lanes2` is the thirteenth layout, of the RTL of commit b523e9b (unchanged
-since) with the flow of commit 0baf4cd (`runs/signoff_lanes2.rst`). Its
-synthesis, floorplan and placement are the tenth layout's and its tree and
-global route the eleventh's, whose inputs are the same; its route is the
-twelfth layout's two passes, and `make final` built the rest, the routing
-ECO included. Its sign-off run is `signoff run signoff/conduit_icg.toml -j 8
---record --out build/signoff/full`, which wrote `runs/signoff.csv`; `make
-signoff` makes the same run without `--record`. `make signoff` from a clean
-checkout of commit 4a7f998 rebuilt the eleventh layout, of the one-pass
-route, with the same figures; it has not been run with the two-pass route
-and the routing ECO.
+`lanes2` is the thirteenth layout as `make signoff` rebuilt it from a clean
+checkout of commit 1875e89, of the RTL of commit b523e9b (unchanged since)
+with the flow of commit 0baf4cd (`runs/signoff_lanes2.rst`, section
+Thirteenth layout rebuilt from a clean checkout). Its placement and clock
+trunk wires are those of the thirteenth layout as first built, and its second
+route pass gave other wires to 8,657 nets, with the figures within 0.7 ps of
+the first. Its sign-off run is `signoff run signoff/conduit_icg.toml -j 8
+--record --out build/signoff/full` in the checkout, which wrote
+`runs/signoff.csv`; `make signoff` makes the same run without `--record`.
 Bench figures are the same on the RTL of c252d8a and of every later commit.
 
 | Target | Specification | Measured | Run and commit |
@@ -49,11 +47,11 @@ Bench figures are the same on the RTL of c252d8a and of every later commit.
 | Cells | about 50,000 planned | 83,148 after synthesis at L = 2 (82,898 at c252d8a) | `lanes2`, b523e9b |
 | Utilization at the floorplan | 52% | 52.4% | `make reports`, `lanes2` |
 | Outline | 1.6:1, long west to east | die 217.296 x 137.430 um, core 212.976 x 133.110 um | `lanes2`, c252d8a |
-| Setup slack, SS, OCV and aging | not negative | +60.7 ps (`func`), +663.8 ps (`shift`) | sign-off, `lanes2` |
-| Hold slack, SS, TT and FF | not negative | +13.7 ps (SS), +14.8 ps (TT), +8.5 ps (FF) | sign-off, `lanes2` |
-| Transition, signal and clock nets | 80 ps and 50 ps at every corner | no pin over at any corner (`make eco-slew` found none to fix); clock pins 22.9 ps at worst | sign-off, `lanes2` |
+| Setup slack, SS, OCV and aging | not negative | +60.8 ps (`func`), +663.9 ps (`shift`) | sign-off, `lanes2` |
+| Hold slack, SS, TT and FF | not negative | +13.8 ps (SS), +14.6 ps (TT), +9.2 ps (FF) | sign-off, `lanes2` |
+| Transition, signal and clock nets | 80 ps and 50 ps at every corner | no pin over at any corner (`make eco-slew` found none to fix); clock pins 23.0 ps at worst | sign-off, `lanes2` |
 | Port registers near the mean clock arrival | within 62.5 ps | 19.3 ps | sign-off, `lanes2` |
-| Macro clock lead over the earliest driving register (R8) | about 70 ps at FF, at least 49 ps | +51.8 to +78.8 ps at FF, +81.6 to +122.9 ps at SS (pass) | `make clock-report`, `lanes2` |
+| Macro clock lead over the earliest driving register (R8) | about 70 ps at FF, at least 49 ps | +51.9 to +78.8 ps at FF, +81.7 to +123.0 ps at SS (pass) | `make clock-report`, `lanes2` |
 | Clock trunks on M6 and M7 | M6 and M7 only | `clk_core` 112.8 um on M2 to M5 beyond pin access (fail, 130 problems) | `make reports`, `lanes2` |
 | Static IR drop | 2.5% a rail | 1.44% (10.08 mV) at worst | sign-off, `lanes2` |
 | DRC, LVS, routing | clean | 0 DRC violations, LVS and routing pass | sign-off, `lanes2` |
@@ -93,11 +91,11 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys with
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: unit benches, model tests, `signoff run --only lock,design,bench,mutants,coverage`, the bench logs replayed against the Python model, the flow through placement with its checks and their tests on broken copies, the reading of the router's violation reports and of the routing ECO's net list on written cases (`make route-check-test`), and `signoff run --early` on the placed database. Its parts run four at a time (`CI_JOBS`), the benches beside the flow. It took 946 s from a clean checkout of commit dd45142 on this machine, against an aim of 20 minutes (978 s at bd783ff, 1,003 s at 765cb43, 1,636 s at 49e3959, with the parts one after another and the ORFS stage reports written at floorplan and placement); timing- and routability-driven global placement alone takes about 8 of them |
+| `make ci` | The test command, run by `.ci/run`: unit benches, model tests, `signoff run --only lock,design,bench,mutants,coverage`, the bench logs replayed against the Python model, the flow through placement with its checks and their tests on broken copies, the reading of the router's violation reports and of the routing ECO's net list on written cases (`make route-check-test`), and `signoff run --early` on the placed database. Its parts run four at a time (`CI_JOBS`), the benches beside the flow. It took 1,083 s from a clean checkout of commit 73f9424 on this machine, with a detailed route of another build running beside it, and 946 s at dd45142 alone, against an aim of 20 minutes (978 s at bd783ff, 1,003 s at 765cb43, 1,636 s at 49e3959, with the parts one after another and the ORFS stage reports written at floorplan and placement); timing- and routability-driven global placement alone takes about 8 of them |
 | `make place` | Synthesis, floorplan, power grid, scan swap, placement and scan stitching under `build/flow/lanes2/` |
 | `make cts grt route drt-eco eco-slew final` | The later stages: clock tree, global route with the timing and transition repair, detailed route in two passes with the clock trunk guides lifted to M6 and M7 and widened past the power straps (the clock trunks alone first, under routing obstructions on M2 to M5 outside a 0.5 um window at each trunk pin, then FIXED, `flow/drt_trunks.tcl`; then every other net around them, `flow/drt_route.tcl`), the routing ECO (`flow/drt_eco.tcl`: the nets of `flow/drt_eco_nets.txt`, each with the finding that names it, routed again among the routed ones), the transition fix on the routed database (`flow/eco_slew.tcl`: drivers of pins still over the limit on the extracted parasitics swapped in place to a faster threshold voltage of the same layout, or else sized up with their nets routed again among the routed ones), final report and GDS |
 | `make eco` | Not part of the build: a repair on the routed database (`flow/eco.tcl`) that routes every net again; on the third layout it raised the pins over the transition limit from 13 to 25; `make eco-slew` in the build swaps cells in place where that serves, and otherwise routes only the nets of the cells that it resizes, though the router's passes then cover the whole block |
-| `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off run, the clock report, the cell, clock-wire and timing reports, the gate-level simulations and the hand-off views. From a clean checkout of commit 4a7f998 it took 9,781 s at eight threads and rebuilt the eleventh layout exactly (the same DEF, GDS records and sign-off figures), ending on the clock-wire check alone; that was the one-pass route, and the two-pass route with the routing ECO has not been rebuilt from a clean checkout. Its route stage took 1,411 s and 4,487 s for the two passes and the routing ECO 1,866 s, against 3,508 s for the one pass |
+| `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off run, the clock report, the cell, clock-wire and timing reports, the gate-level simulations and the hand-off views. From a clean checkout of commit 1875e89 it took 12,492 s at eight threads, with 994 s and 3,711 s for the two route passes and 1,656 s for the routing ECO, and ended on the clock-wire check alone. It gave the thirteenth layout's placement and trunk wires, and another route of 8,657 nets in the second pass, whose figures are within 0.7 ps of the first build's; that rebuild is the build's layout. From a clean checkout of commit 4a7f998, with the one-pass route, it rebuilt the eleventh layout exactly in 9,781 s |
 | `make clock-report`, `make reports`, `make gate-reset`, `make gate-scan`, `make handoff` | The parts of `make signoff` on their own |
 | `make clock-report-test`, `make reports-test`, `make gate-test` | The project's own scripts, each shown failing on a broken input |
 
@@ -132,7 +130,7 @@ with a check for each mutation survivor that a preview found; the constraints by
 the flow to GDS; whole sign-off runs in both modes, on the last of which
 every layout, timing and equivalence check passes, the RTL comparison and
 the transition limits included; the macro clock lead of R8, which the clock
-report holds at both corners (+51.8 ps at worst at the fast corner, against
+report holds at both corners (+51.9 ps at worst at the fast corner, against
 the 49 ps needed); the gate-level reset and scan shift simulations, the SLVT,
 utilization, clock and aging timing reports, and the hand-off views.
 
@@ -191,8 +189,8 @@ Open, each in `signoff/pending` or `runs/`:
   route without the routing ECO, failed the routing check on one corner
   spacing between two signal nets that the router had not reported; the
   routing ECO stage routes those two nets again.
-- Hold at the fast corner is met with 8.5 ps on the thirteenth layout (8.9
-  ps on the eleventh), whose
+- Hold at the fast corner is met with 9.2 ps on the rebuilt thirteenth
+  layout (8.5 ps as first built, 8.9 ps on the eleventh), whose
   tree and global route repairs hold a 14 ps margin (3.3 ps on the ninth
   layout with 10 ps, 1.8 ps on the eighth), which leaves some margin for a
   top that times this block flat. The tree stage inserted 6,000 hold
@@ -203,7 +201,8 @@ Open, each in `signoff/pending` or `runs/`:
   crashed in the router (`runs/trials/hold_special_nets.tcl`), and a stage
   that routes the changed nets in a copy read from DEF stopped with 8
   violations left (`runs/trials/hold_eco/`).
-- Setup at SS is +60.7 ps on the thirteenth layout, +57.4 ps on the
+- Setup at SS is +60.8 ps on the rebuilt thirteenth layout (+60.7 ps as
+  first built), +57.4 ps on the
   eleventh, +39.7 ps on the ninth,
   +52.7 ps on the eighth, +52.2 ps on the seventh, +48.2 ps on the sixth and
   +87.4 ps on the fifth: about 40 ps of the margin moves from one build to
