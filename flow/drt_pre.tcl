@@ -140,6 +140,12 @@ proc ::conduit_grid_index {lines value} {
   return $low
 }
 
+# The trunk repair pass (flow/drt_trunks_repair.tcl) reads the trunk pass's database, whose guides
+# are lifted already, and takes the procedures above alone
+if {[info exists ::conduit_drt_procs_only] && $::conduit_drt_procs_only} {
+  return
+}
+
 set lifted_nets 0
 set lifted_guides 0
 set trunks [::conduit_trunk_nets]

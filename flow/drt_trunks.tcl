@@ -17,7 +17,9 @@
 # against 199 um with the trunks routed beside every other net. A trial that cut joined windows
 # apart, halfway between their pins with 0.2 um kept around each pin, left 89 um, but a spacing
 # violation with VDD on M5 after 20 passes and a short with an obstruction after 64 (54 minutes),
-# so windows are not cut (runs/signoff_lanes2.rst, section Twelfth layout).
+# so this pass does not cut its windows (runs/signoff_lanes2.rst, section Twelfth layout). The
+# trunk repair passes after it (flow/drt_trunks_repair.tcl) route again, with cut windows, only the
+# trunk nets that this pass leaves with lower-layer wire away from their pins.
 #
 # The trunk wires are then marked FIXED (flow/fixed_wires.tcl), so that the second pass
 # (flow/drt_route.tcl) routes every other net around them and does not move them. The obstructions

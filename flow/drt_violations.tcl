@@ -51,3 +51,20 @@ proc ::conduit_route_violations {file} {
   }
   return [dict create standing $standing with_obstructions $with_obstructions lines $lines]
 }
+
+# The nets named in standing violations, as returned in lines by ::conduit_route_violations, as a
+# sorted list of names as the database spells them (escaped brackets kept). A line that names no net
+# fails the reading.
+proc ::conduit_violation_nets {lines} {
+  set names {}
+  foreach line $lines {
+    set found [regexp -all -inline {net:([^ ,]+)} $line]
+    if {![llength $found]} {
+      error "route violations: a standing violation names no net: $line"
+    }
+    foreach {- name} $found {
+      dict set names $name 1
+    }
+  }
+  return [lsort [dict keys $names]]
+}

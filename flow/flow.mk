@@ -123,14 +123,18 @@ place-check-test: $(FLOW_STAMPS)/place.done
 # Show how the two-pass route reads the detailed router's violation reports (flow/drt_violations.tcl):
 # it fails on a missing report, an unread line and a violation without sources; and how the routing
 # ECO reads its net list (flow/drt_eco_list.tcl): it fails on a line without a reason, a net named
-# twice and a missing list
+# twice and a missing list; and how the trunk repair pass cuts pin windows apart and covers its areas
+# with obstructions (flow/trunk_geometry.tcl), with the test's own checks seen to fail on uncut
+# windows and on a wrong cover
 route-check-test:
 	sh $(PROJECT_ROOT)/tests/flow/route_violations_test.sh $(FLOW_WORK)/route_violations_test
+	sh $(PROJECT_ROOT)/tests/flow/trunk_geometry_test.sh
 
 # Clock tree, routing and the final views
 FLOW_CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/macro_clock.tcl flow/repair_timing.tcl
 FLOW_GRT_INPUTS = flow/grt_pre.tcl
-FLOW_ROUTE_INPUTS = flow/drt_pre.tcl flow/drt_trunks.tcl flow/fixed_wires.tcl flow/drt_violations.tcl flow/drt_route.tcl
+FLOW_ROUTE_INPUTS = flow/drt_pre.tcl flow/drt_trunks.tcl flow/drt_trunks_repair.tcl flow/trunk_geometry.tcl \
+	flow/fixed_wires.tcl flow/drt_violations.tcl flow/drt_route.tcl
 FLOW_DRT_ECO_INPUTS = flow/drt_eco.tcl flow/drt_eco_list.tcl flow/drt_eco_nets.txt flow/drt_violations.tcl
 FLOW_ECO_INPUTS = flow/eco.tcl
 FLOW_ECO_SLEW_INPUTS = flow/eco_slew.tcl
@@ -184,13 +188,20 @@ $(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/grt.key $(FLOW_STAMPS)/cts.done
 	$(FLOW_LOCK) $(FLOW_TIME) grt $(FLOW_ORFS) do-5_1_grt
 	@cp $< $@
 
-# Detailed route in two passes: the clock trunks alone, held to M6 and M7 by routing obstructions
-# outside pin windows and then FIXED (flow/drt_trunks.tcl), then every other net around them with
-# the flow's own detailed route script (flow/drt_route.tcl). The router's result is kept as
+# Detailed route in three passes: the clock trunks alone, held to M6 and M7 by routing obstructions
+# outside pin windows and then FIXED (flow/drt_trunks.tcl); the trunks that still have lower-layer
+# wire away from their pins, routed again with a window of its own for each pin, and those of them
+# left in a violation routed once more with the trunk pass's windows (flow/drt_trunks_repair.tcl,
+# passes cut and open); then every other net around them with the flow's own detailed route
+# script (flow/drt_route.tcl). The router's result is kept as
 # 5_2_route_pass.odb, which the routing ECO stage reads.
 $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.key $(FLOW_STAMPS)/grt.done
 	$(FLOW_LOCK) $(FLOW_TIME) route_trunks $(FLOW_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/drt_trunks.tcl \
 	  RUN_LOG_NAME_STEM=5_2_trunks
+	$(FLOW_LOCK) $(FLOW_TIME) route_trunks_cut $(FLOW_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/drt_trunks_repair.tcl \
+	  RUN_LOG_NAME_STEM=5_2_trunks_cut TRUNK_REPAIR=cut
+	$(FLOW_LOCK) $(FLOW_TIME) route_trunks_open $(FLOW_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/drt_trunks_repair.tcl \
+	  RUN_LOG_NAME_STEM=5_2_trunks_open TRUNK_REPAIR=open
 	$(FLOW_LOCK) $(FLOW_TIME) route $(FLOW_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/drt_route.tcl \
 	  RUN_LOG_NAME_STEM=5_2_route
 	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_pass.odb

@@ -76,6 +76,46 @@ expect unread "error: *is not read*"
 expect no_sources "error: *has no sources*"
 expect missing "error: *no report*"
 
+# The nets of the standing violations, which the trunk repair pass routes again: a short between
+# two nets names both, a net against a supply names both, bracketed names keep their escapes (each
+# ? of the pattern stands for a backslash), and a standing line without a net fails.
+read_nets() {
+  tclsh <<TCL
+source $root/flow/drt_violations.tcl
+if {[catch {::conduit_violation_nets [dict get [::conduit_route_violations $work/$1.rpt] lines]} found]} {
+  puts "error: \$found"
+} else {
+  puts "nets: \$found"
+}
+TCL
+}
+expect_nets() {
+  got=$(read_nets "$1")
+  case "$got" in
+    $2) echo "test: pass nets of $1: $got" ;;
+    *) echo "test: FAIL nets of $1: expected '$2', got '$got'"; failed=1 ;;
+  esac
+}
+cat > "$work/bracketed.rpt" <<'RPT'
+violation type: Metal Spacing
+	srcs: net:VDD net:u_f.g_valid\[3\].g_block\[3\].gated_clk
+	bbox = (151.6000, 112.5000) - (151.6300, 112.5400) on Layer M6
+violation type: Short
+	srcs: obstruction:  net:clknet_0_a
+	bbox = (1.0000, 1.0000) - (1.1000, 1.0200) on Layer M2
+RPT
+cat > "$work/no_net.rpt" <<'RPT'
+violation type: Short
+	srcs: obstruction:  obstruction:
+	bbox = (1.0000, 1.0000) - (1.1000, 1.0200) on Layer M2
+RPT
+expect_nets empty "nets: "
+expect_nets obstruction "nets: "
+expect_nets two_nets "nets: clknet_0_a clknet_0_b"
+expect_nets supply "nets: VSS net46588"
+expect_nets bracketed 'nets: VDD {u_f.g_valid?\[3?\].g_block?\[3?\].gated_clk}'
+expect_nets no_net "error: *names no net*"
+
 # The net list of the routing ECO (flow/drt_eco_list.tcl): the committed list and a list of
 # comments alone are read; a line without its reason, a net named twice and a missing list fail.
 read_list() {
