@@ -117,14 +117,15 @@ c252d8a for the short-descriptor run), and the outcome of the layout run
        on a branch of their own (``flow/macro_clock.tcl``), tapped on the
        register tree or on the clock port's own net, ahead of the tree's root
        buffer, with a repeater beside the tap for a group more than 60 um
-       away. On the final database of the thirteenth layout as rebuilt from
-       a clean checkout the macros lead their earliest driver by +51.9 to
-       +78.8 ps at the fast corner and +81.7 to +123.0 ps at the slow
-       corner, and the clock report passes at both corners; sign-off hold at
-       the fast corner passes (+9.2 ps), and no pin is over the transition
-       limit (``runs/signoff_lanes2.rst``, Thirteenth layout rebuilt from a
-       clean checkout; +51.8 ps as first built, +53.0 ps at worst on the eleventh layout, whose tree is the
-       same and whose routing differs). On the ninth layout, tapped on the register tree alone, the
+       away. On the final database of the fourteenth layout the macros lead
+       their earliest driver by +52.4 to +79.1 ps at the fast corner and
+       +82.1 to +122.9 ps at the slow corner, and the clock report passes at
+       both corners; sign-off hold at the fast corner passes (+8.7 ps), and
+       no pin is over the transition limit (``runs/signoff_lanes2.rst``,
+       Fourteenth layout: trunk repair passes; +51.9 ps on the thirteenth
+       layout as rebuilt from a clean checkout, +51.8 ps as first built,
+       +53.0 ps at worst on the eleventh layout, whose tree is the same and
+       whose routing differs). On the ninth layout, tapped on the register tree alone, the
        four ``output_fifo`` macros led by 43.0 to 46.0 ps only.
    * - R9
      - The latency table counted stages, not edges, and showed four spare

@@ -186,8 +186,9 @@ puts "drt trunk repair: [llength $repair] trunk nets routed again, [llength $win
 
 set drc_file $::env(REPORTS_DIR)/${output}_drc.rpt
 file delete $drc_file
-# The cut pass's passes are held to 8: in its trial the violations stood at 63 from the fourth pass
-# on, each pass after the third taking about two minutes
+# The cut pass's router is held to passes 0 to 8 (-droute_end_iter 8): on the thirteenth layout's
+# trunk pass its violations went 403, 133, 84, 66, 63, 63, 52, 52 and 51, a pass after the second
+# taking 1 to 12 minutes, and the open pass routes again the nets left in a violation
 detailed_route -output_drc $drc_file -droute_end_iter [expr {$mode eq "cut" ? 8 : 20}] -verbose 1
 
 set unrouted {}

@@ -270,12 +270,22 @@ dash means that the run did not reach the stage that gives the figure.
      - 0
      - 13,591 (standard cells)
      - `signoff_lanes2.rst`
-   * - ``lanes2`` thirteenth layout rebuilt by ``make signoff`` from a clean checkout (the layout of the build)
+   * - ``lanes2`` thirteenth layout rebuilt by ``make signoff`` from a clean checkout
      - 1875e89 (RTL b523e9b)
      - GDS, whole sign-off run and own scripts, 12,492 s; placement and trunk wires the same, 8,657 nets routed otherwise; sign-off OPEN, 24 passed; open: bench, coverage, mutants, gatesim
      - +60.8 (sign-off)
      - 0
      - +9.2 (sign-off, fast corner)
+     - 0
+     - 0
+     - 13,591 (standard cells)
+     - `signoff_lanes2.rst`
+   * - ``lanes2`` fourteenth layout: the rebuilt thirteenth's trunk pass with the two trunk repair passes and every later stage (the layout of the build)
+     - 33fad0e (RTL b523e9b)
+     - GDS, whole sign-off run and own scripts; sign-off OPEN, 24 passed; open: bench, coverage, mutants, gatesim; 22.0 um of ``clk_core`` trunk off M6 and M7 beyond one gcell, against 112.8 um
+     - +61.0 (sign-off)
+     - 0
+     - +8.7 (sign-off, fast corner)
      - 0
      - 0
      - 13,591 (standard cells)

@@ -12,11 +12,11 @@ conduit_icg,core_area_um2,28349.2
 conduit_icg,die_area_um2,29863
 conduit_icg,excepted_endpoints,1376
 conduit_icg,exceptions,8
-conduit_icg,hold_slack_ns,0.009169
+conduit_icg,hold_slack_ns,0.008656
 conduit_icg,max_delays_ns,1.25
 conduit_icg,period_ns,1.25
-conduit_icg,power_mw,132.345
-conduit_icg,setup_slack_ns,0.060777
+conduit_icg,power_mw,132.347
+conduit_icg,setup_slack_ns,0.061011
 conduit_icg,synth_cells,83148
 conduit_icg,timed_endpoints,59004
-conduit_icg,wire_length_um,511782
+conduit_icg,wire_length_um,511806

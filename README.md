@@ -9,11 +9,11 @@ draw packets to the GPU front end. It is one flat ASAP7 block with 16 register
 file macros, built for 800 MHz at the slow corner under a 15-year aging
 derate.
 
-![Routed layout](runs/routed_lanes2_rebuilt.png)
+![Routed layout](runs/routed_lanes2_fourteenth.png)
 
 The block is **not signed off**. It has been laid out to GDS and a whole
-sign-off run has been made on thirteen layouts (`runs/signoff_lanes2.rst`).
-On the thirteenth, of the committed RTL and flow, every check of the layout
+sign-off run has been made on fourteen layouts (`runs/signoff_lanes2.rst`).
+On the fourteenth, of the committed RTL and flow, every check of the layout
 passes:
 timing, transitions, clocks, DRC, LVS, IR drop, equivalence and the
 comparison of the final netlist with the RTL; the whole run ends in SIGNOFF
@@ -26,13 +26,13 @@ check. The open items are listed below and in `signoff/pending`.
 ## Targets and results
 
 Figures from the sign-off command come from the run named in the last column.
-`lanes2` is the thirteenth layout as `make signoff` rebuilt it from a clean
-checkout of commit 1875e89, of the RTL of commit b523e9b (unchanged since)
-with the flow of commit 0baf4cd (`runs/signoff_lanes2.rst`, section
-Thirteenth layout rebuilt from a clean checkout). Its placement and clock
-trunk wires are those of the thirteenth layout as first built, and its second
-route pass gave other wires to 8,657 nets, with the figures within 0.7 ps of
-the first. Its sign-off run is `signoff run signoff/conduit_icg.toml -j 8
+`lanes2` is the fourteenth layout, of the RTL of commit b523e9b (unchanged
+since) with the flow of commit 33fad0e (`runs/signoff_lanes2.rst`, section
+Fourteenth layout: trunk repair passes). It is the thirteenth layout as `make
+signoff` rebuilt it from a clean checkout of commit 1875e89, up to and
+including the trunk pass, with the two trunk repair passes and every later
+stage run on it from the committed scripts; `make signoff` from a clean
+checkout has not been run with the repair passes. Its sign-off run is `signoff run signoff/conduit_icg.toml -j 8
 --record --out build/signoff/full` in the checkout, which wrote
 `runs/signoff.csv`; `make signoff` makes the same run without `--record`.
 Bench figures are the same on the RTL of c252d8a and of every later commit.
@@ -47,12 +47,12 @@ Bench figures are the same on the RTL of c252d8a and of every later commit.
 | Cells | about 50,000 planned | 83,148 after synthesis at L = 2 (82,898 at c252d8a) | `lanes2`, b523e9b |
 | Utilization at the floorplan | 52% | 52.4% | `make reports`, `lanes2` |
 | Outline | 1.6:1, long west to east | die 217.296 x 137.430 um, core 212.976 x 133.110 um | `lanes2`, c252d8a |
-| Setup slack, SS, OCV and aging | not negative | +60.8 ps (`func`), +663.9 ps (`shift`) | sign-off, `lanes2` |
-| Hold slack, SS, TT and FF | not negative | +13.8 ps (SS), +14.6 ps (TT), +9.2 ps (FF) | sign-off, `lanes2` |
+| Setup slack, SS, OCV and aging | not negative | +61.0 ps (`func`), +664.1 ps (`shift`) | sign-off, `lanes2` |
+| Hold slack, SS, TT and FF | not negative | +13.8 ps (SS), +14.8 ps (TT), +8.7 ps (FF) | sign-off, `lanes2` |
 | Transition, signal and clock nets | 80 ps and 50 ps at every corner | no pin over at any corner (`make eco-slew` found none to fix); clock pins 23.0 ps at worst | sign-off, `lanes2` |
 | Port registers near the mean clock arrival | within 62.5 ps | 19.3 ps | sign-off, `lanes2` |
-| Macro clock lead over the earliest driving register (R8) | about 70 ps at FF, at least 49 ps | +51.9 to +78.8 ps at FF, +81.7 to +123.0 ps at SS (pass) | `make clock-report`, `lanes2` |
-| Clock trunks on M6 and M7 | M6 and M7 only | `clk_core` 112.8 um on M2 to M5 beyond pin access (fail, 130 problems) | `make reports`, `lanes2` |
+| Macro clock lead over the earliest driving register (R8) | about 70 ps at FF, at least 49 ps | +52.4 to +79.1 ps at FF, +82.1 to +122.9 ps at SS (pass) | `make clock-report`, `lanes2` |
+| Clock trunks on M6 and M7 | M6 and M7 only | `clk_core` 22.0 um on M2 to M5 beyond pin access (fail, 25 problems; 112.8 um on the thirteenth layout) | `make reports`, `lanes2` |
 | Static IR drop | 2.5% a rail | 1.44% (10.08 mV) at worst | sign-off, `lanes2` |
 | DRC, LVS, routing | clean | 0 DRC violations, LVS and routing pass | sign-off, `lanes2` |
 | SLVT share of cells | at most 25% | 1.8% | `make reports`, `lanes2` |
@@ -91,11 +91,11 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys with
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: unit benches, model tests, `signoff run --only lock,design,bench,mutants,coverage`, the bench logs replayed against the Python model, the flow through placement with its checks and their tests on broken copies, the reading of the router's violation reports and of the routing ECO's net list on written cases (`make route-check-test`), and `signoff run --early` on the placed database. Its parts run four at a time (`CI_JOBS`), the benches beside the flow. It took 832 s from a clean checkout of commit 26d5943 on this machine, against an aim of 20 minutes (1,083 s at 73f9424 with a detailed route of another build running beside it, 946 s at dd45142, 978 s at bd783ff, 1,003 s at 765cb43, 1,636 s at 49e3959, with the parts one after another and the ORFS stage reports written at floorplan and placement); timing- and routability-driven global placement alone takes about 8 of them |
+| `make ci` | The test command, run by `.ci/run`: unit benches, model tests, `signoff run --only lock,design,bench,mutants,coverage`, the bench logs replayed against the Python model, the flow through placement with its checks and their tests on broken copies, the reading of the router's violation reports and of the routing ECO's net list, and the trunk repair pass's pin windows and obstructions, on written cases (`make route-check-test`), and `signoff run --early` on the placed database. Its parts run four at a time (`CI_JOBS`), the benches beside the flow. It took 832 s from a clean checkout of commit 26d5943 on this machine, against an aim of 20 minutes (1,083 s at 73f9424 with a detailed route of another build running beside it, 946 s at dd45142, 978 s at bd783ff, 1,003 s at 765cb43, 1,636 s at 49e3959, with the parts one after another and the ORFS stage reports written at floorplan and placement); timing- and routability-driven global placement alone takes about 8 of them |
 | `make place` | Synthesis, floorplan, power grid, scan swap, placement and scan stitching under `build/flow/lanes2/` |
-| `make cts grt route drt-eco eco-slew final` | The later stages: clock tree, global route with the timing and transition repair, detailed route in two passes with the clock trunk guides lifted to M6 and M7 and widened past the power straps (the clock trunks alone first, under routing obstructions on M2 to M5 outside a 0.5 um window at each trunk pin, then FIXED, `flow/drt_trunks.tcl`; then every other net around them, `flow/drt_route.tcl`), the routing ECO (`flow/drt_eco.tcl`: the nets of `flow/drt_eco_nets.txt`, each with the finding that names it, routed again among the routed ones), the transition fix on the routed database (`flow/eco_slew.tcl`: drivers of pins still over the limit on the extracted parasitics swapped in place to a faster threshold voltage of the same layout, or else sized up with their nets routed again among the routed ones), final report and GDS |
+| `make cts grt route drt-eco eco-slew final` | The later stages: clock tree, global route with the timing and transition repair, detailed route in passes with the clock trunk guides lifted to M6 and M7 and widened past the power straps (the clock trunks alone first, under routing obstructions on M2 to M5 outside a 0.5 um window at each trunk pin, then FIXED, `flow/drt_trunks.tcl`; the trunk nets left with lower-layer wire away from their pins routed again with a window of its own for each pin, and those left in a violation once more with the first pass's windows, `flow/drt_trunks_repair.tcl`; then every other net around them, `flow/drt_route.tcl`), the routing ECO (`flow/drt_eco.tcl`: the nets of `flow/drt_eco_nets.txt`, each with the finding that names it, routed again among the routed ones), the transition fix on the routed database (`flow/eco_slew.tcl`: drivers of pins still over the limit on the extracted parasitics swapped in place to a faster threshold voltage of the same layout, or else sized up with their nets routed again among the routed ones), final report and GDS |
 | `make eco` | Not part of the build: a repair on the routed database (`flow/eco.tcl`) that routes every net again; on the third layout it raised the pins over the transition limit from 13 to 25; `make eco-slew` in the build swaps cells in place where that serves, and otherwise routes only the nets of the cells that it resizes, though the router's passes then cover the whole block |
-| `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off run, the clock report, the cell, clock-wire and timing reports, the gate-level simulations and the hand-off views. From a clean checkout of commit 1875e89 it took 12,492 s at eight threads, with 994 s and 3,711 s for the two route passes and 1,656 s for the routing ECO, and ended on the clock-wire check alone. It gave the thirteenth layout's placement and trunk wires, and another route of 8,657 nets in the second pass, whose figures are within 0.7 ps of the first build's; that rebuild is the build's layout. From a clean checkout of commit 4a7f998, with the one-pass route, it rebuilt the eleventh layout exactly in 9,781 s |
+| `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off run, the clock report, the cell, clock-wire and timing reports, the gate-level simulations and the hand-off views. From a clean checkout of commit 1875e89, before the trunk repair passes, it took 12,492 s at eight threads, with 994 s and 3,711 s for the trunk pass and the last route pass and 1,656 s for the routing ECO, and ended on the clock-wire check alone; the repair passes of commit 33fad0e took 2,781 s and 1,017 s more on its trunk pass database, and `make signoff` from a clean checkout has not been run with them. It gave the thirteenth layout's placement and trunk wires, and another route of 8,657 nets in the second pass, whose figures are within 0.7 ps of the first build's; that rebuild is the build's layout. From a clean checkout of commit 4a7f998, with the one-pass route, it rebuilt the eleventh layout exactly in 9,781 s |
 | `make clock-report`, `make reports`, `make gate-reset`, `make gate-scan`, `make handoff` | The parts of `make signoff` on their own |
 | `make clock-report-test`, `make reports-test`, `make gate-test` | The project's own scripts, each shown failing on a broken input |
 
@@ -130,7 +130,7 @@ with a check for each mutation survivor that a preview found; the constraints by
 the flow to GDS; whole sign-off runs in both modes, on the last of which
 every layout, timing and equivalence check passes, the RTL comparison and
 the transition limits included; the macro clock lead of R8, which the clock
-report holds at both corners (+51.9 ps at worst at the fast corner, against
+report holds at both corners (+52.4 ps at worst at the fast corner, against
 the 49 ps needed); the gate-level reset and scan shift simulations, the SLVT,
 utilization, clock and aging timing reports, and the hand-off views.
 
@@ -154,43 +154,44 @@ Open, each in `signoff/pending` or `runs/`:
   fabric would, by the reckoning in `doc/specification.rst` (section Read
   pacing), still need about three survivors queued where the latency leaves
   room for one; no such design was built.
-- Clock trunks: 112.8 um of the `clk_core` trunk is on M2 to M5 beyond one
-  gcell of a pin on the thirteenth layout (130 problems: 86.3 um one to two
-  gcells from a pin, 22.1 um two to four, 4.3 um four to eight, none
-  farther), and none of the `clk_reg` trunk. The route stage routes the
+- Clock trunks: 22.0 um of the `clk_core` trunk is on M2 to M5 beyond one
+  gcell of a pin on the fourteenth layout (25 problems: 16.8 um one to two
+  gcells from a pin, 5.2 um two to four, none farther), against 6,911.9 um
+  on M6 and M7, and none of the `clk_reg` trunk. The route stage routes the
   trunk nets alone first, under routing obstructions on M2 to M5 outside a
-  0.5 um window at each trunk pin, and keeps their wires FIXED while every
-  other net is routed. Windows of nearby pins join: of the 112.8 um, 71.9 um
-  has both ends within the windows of its own net's pins, where two of them
-  join, and 40.9 um reaches into the windows of other trunk nets' pins, most
-  of it on the nets under the 64 clock gates of the valid bits
-  (`runs/trials/trunk_window_classes.tcl`). Cutting the joined windows apart
-  left 88.5 um but violations that the router did not clear
-  (`runs/trials/trunk_windows_cut.tcl`). The one-pass route, with the trunk
-  guides lifted to M6 and M7 and widened past the power straps, left 199 um
-  on the eleventh layout (224 um on the ninth, 213 um on the eighth), most
-  of it joining two tree cells of one trunk net 1 to 6 gcells apart, which
-  the router prefers to ten vias up to M6 and back; it takes no layer range
-  for one net (`runs/trials/clock_wire_causes.py`). Other trials: the tree
-  builder's double-spacing rule kept on M6 and M7 only left 206 um
+  0.5 um window at each trunk pin (`flow/drt_trunks.tcl`); windows of
+  nearby pins join, and that pass leaves 112.8 um (130 problems, the
+  thirteenth layout). Two repair passes then route again the 96 nets with
+  lower-layer wire away from their pins, with windows cut apart so that no
+  two join, which leaves 2.5 um, and once more, with the first windows, the
+  19 of them that the cut windows left in spacing violations with the M6
+  power straps, which takes 20.9 um back (`flow/drt_trunks_repair.tcl`).
+  What is left: 9.7 um on the outputs of 12 clock gates of the valid bits,
+  3.7 um on 4 nets of the root buffers under them and 9.5 um on three
+  leaf-level buffer nets of the register tree that drive clock gates. The
+  router takes no layer range for one net. Earlier trials: the one-pass
+  route left 199 um on the eleventh layout, most of it joining two tree
+  cells of one trunk net 1 to 6 gcells apart
+  (`runs/trials/clock_wire_causes.py`); the tree builder's double-spacing
+  rule kept on M6 and M7 only left 206 um
   (`runs/trials/ndr_lower_layers.tcl`); routing the trunk nets again on a
   routed database left more (`runs/trials/trunk_reroute.tcl`); routing them
-  alone on a board with no signal wire and no obstruction left 238 um
-  (`runs/trials/trunk_first.tcl`); gates driving their 32 registers directly,
-  which would make their nets leaves, give 57.1 ps of clock transition at the
-  slow corner against 50 ps even with the largest gate
-  (`runs/trials/gate_direct_drive.tcl`); one buffer beside each gate gives
-  37.7 to 44.4 ps, which would take the 60.6 um under the gates off the
-  lower layers and leave 52.2 um on the register tree
-  (`runs/trials/gate_single_buffer.tcl`, not built); trunk pin windows of
-  0.25 um in place of 0.5 um left 73.6 um and 79 spacing violations with
+  alone with no obstruction left 238 um (`runs/trials/trunk_first.tcl`);
+  cutting the joined windows of all 253 trunk nets apart at once left
+  88.5 um but violations that the router did not clear
+  (`runs/trials/trunk_windows_cut.tcl`); gates driving their 32 registers
+  directly give 57.1 ps of clock transition at the slow corner against
+  50 ps (`runs/trials/gate_direct_drive.tcl`); one buffer beside each gate
+  gives 37.7 to 44.4 ps (`runs/trials/gate_single_buffer.tcl`, not built);
+  trunk pin windows of 0.25 um left 73.6 um and 79 spacing violations with
   the supplies (`runs/signoff_lanes2.rst`, section Trial: trunk pin windows
-  of 0.25 um). The twelfth layout, the two-pass
-  route without the routing ECO, failed the routing check on one corner
-  spacing between two signal nets that the router had not reported; the
-  routing ECO stage routes those two nets again.
-- Hold at the fast corner is met with 9.2 ps on the rebuilt thirteenth
-  layout (8.5 ps as first built, 8.9 ps on the eleventh), whose
+  of 0.25 um). The twelfth layout, the two-pass route without the routing
+  ECO, failed the routing check on one corner spacing between two signal
+  nets that the router had not reported; the routing ECO stage routes those
+  two nets again.
+- Hold at the fast corner is met with 8.7 ps on the fourteenth layout
+  (9.2 ps on the rebuilt thirteenth, 8.5 ps as first built, 8.9 ps on the
+  eleventh), whose
   tree and global route repairs hold a 14 ps margin (3.3 ps on the ninth
   layout with 10 ps, 1.8 ps on the eighth), which leaves some margin for a
   top that times this block flat. The tree stage inserted 6,000 hold
@@ -201,8 +202,8 @@ Open, each in `signoff/pending` or `runs/`:
   crashed in the router (`runs/trials/hold_special_nets.tcl`), and a stage
   that routes the changed nets in a copy read from DEF stopped with 8
   violations left (`runs/trials/hold_eco/`).
-- Setup at SS is +60.8 ps on the rebuilt thirteenth layout (+60.7 ps as
-  first built), +57.4 ps on the
+- Setup at SS is +61.0 ps on the fourteenth layout (+60.8 ps on the
+  rebuilt thirteenth, +60.7 ps as first built), +57.4 ps on the
   eleventh, +39.7 ps on the ninth,
   +52.7 ps on the eighth, +52.2 ps on the seventh, +48.2 ps on the sixth and
   +87.4 ps on the fifth: about 40 ps of the margin moves from one build to
