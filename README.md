@@ -168,8 +168,12 @@ Open, each in `signoff/pending` or `runs/`:
   power straps, which takes 20.9 um back (`flow/drt_trunks_repair.tcl`).
   What is left: 9.7 um on the outputs of 12 clock gates of the valid bits,
   3.7 um on 4 nets of the root buffers under them and 9.5 um on three
-  leaf-level buffer nets of the register tree that drive clock gates. The
-  router takes no layer range for one net. Earlier trials: the one-pass
+  leaf-level buffer nets of the register tree that drive clock gates. A
+  trial that routed those 19 nets again with cut windows reaching 0.75 um
+  in place of 0.50 um left no violation and 5.8 um on the trunk pass's
+  database (`runs/trials/trunk_cut_wide.tcl`); it is not in the build,
+  since the later stages would have to run again. The router takes no layer
+  range for one net. Earlier trials: the one-pass
   route left 199 um on the eleventh layout, most of it joining two tree
   cells of one trunk net 1 to 6 gcells apart
   (`runs/trials/clock_wire_causes.py`); the tree builder's double-spacing
