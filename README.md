@@ -164,13 +164,13 @@ Open, each in `signoff/pending` or `runs/`:
   thirteenth layout). Two repair passes then route again the 96 nets with
   lower-layer wire away from their pins, with windows cut apart so that no
   two join, which leaves 2.5 um, and once more, with the first windows, the
-  19 of them that the cut windows left in spacing violations with the M6
-  power straps, which takes 20.9 um back (`flow/drt_trunks_repair.tcl`).
+  19 of them that the cut windows left in violations, 22 of the 27 of them
+  spacing to the power straps, which takes 20.9 um back (`flow/drt_trunks_repair.tcl`).
   What is left: 9.7 um on the outputs of 12 clock gates of the valid bits,
   3.7 um on 4 nets of the root buffers under them and 9.5 um on three
   leaf-level buffer nets of the register tree that drive clock gates. A
   trial that routed those 19 nets again with cut windows reaching 0.75 um
-  in place of 0.50 um left no violation and 5.8 um on the trunk pass's
+  in place of 0.50 um left no violation and 5.8 um on the cut pass's
   database (`runs/trials/trunk_cut_wide.tcl`); it is not in the build,
   since the later stages would have to run again. The router takes no layer
   range for one net. Earlier trials: the one-pass
