@@ -36,6 +36,8 @@ export SYNTH_REPEATABLE_BUILD = 1
 export FLOORPLAN_UTILIZATION = 52
 export FLOORPLAN_ASPECT      = 1.6
 export FLOORPLAN_MARGIN      = 2.16
+# Core of the outline fixed at RTL freeze (commit c252d8a), which the floorplan keeps
+export FLOORPLAN_CORE_SIZE   = 212.976 133.110
 export FLOORPLAN_COLUMNS     = 0.30 0.40 0.30
 export MACRO_CHANNEL         = 8
 export MACRO_ROWS_HALO_X     = 1.08

@@ -52,6 +52,16 @@ def size(synth_odb, output_mk):
     margin = float(setting("FLOORPLAN_MARGIN"))
     height = math.sqrt((cell_area + macro_area) / utilization / aspect)
 
+    # Keep the core of the RTL freeze when one is given
+    fixed = os.environ.get("FLOORPLAN_CORE_SIZE", "").split()
+    if fixed:
+        width, height = (float(value) for value in fixed)
+        if abs(height / ROW_HEIGHT - round(height / ROW_HEIGHT)) > 1e-6 or \
+           abs(width / SITE_WIDTH - round(width / SITE_WIDTH)) > 1e-6:
+            sys.exit("floorplan: FLOORPLAN_CORE_SIZE is off the site and row grid")
+        write_size(output_mk, width, height, margin, cell_area, macro_area)
+        return
+
     # Take the row count nearest the target at which the north macros sit on a row within one
     # row of the edge and on the M4 tracks, which meet the rows every 8 rows (2.16 um).
     row = round(ROW_HEIGHT * dbu)
@@ -65,6 +75,10 @@ def size(synth_odb, output_mk):
     height = rows * ROW_HEIGHT
     width = round(aspect * height / SITE_WIDTH) * SITE_WIDTH
 
+    write_size(output_mk, width, height, margin, cell_area, macro_area)
+
+
+def write_size(output_mk, width, height, margin, cell_area, macro_area):
     die = (0.0, 0.0, width + 2 * margin, height + 2 * margin)
     core = (margin, margin, margin + width, margin + height)
     with open(output_mk, "w") as out:

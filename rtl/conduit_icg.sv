@@ -267,7 +267,8 @@ module conduit_icg #(
     .result_valid            (result_valid),
     .result_header           (result_header),
     .result_slot             (result_slot),
-    .taken_units             (taken_units)
+    .taken_units             (taken_units),
+    .invalidate_request      (invalidate_request)
   );
 
   // Read data

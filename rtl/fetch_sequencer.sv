@@ -40,7 +40,9 @@ module fetch_sequencer #(
   input  logic        result_header,
   input  logic [2:0]  result_slot,
 
-  input  logic [3:0]  taken_units
+  input  logic [3:0]  taken_units,
+
+  input  logic        invalidate_request
 );
 
   localparam logic [1:0] KIND_COUNT = 2'd0;
@@ -107,6 +109,11 @@ module fetch_sequencer #(
   logic [3:0]            planned_length;
   logic [6:0]            planned_work;
   logic                  planned_delta;
+  logic                  planned_short;
+  logic                  planned_lead;
+  logic                  burst_lead;
+  logic                  lead_after;
+  logic [7:0]            rate_threshold;
   logic [2:0]            planned_slot;
   logic [7:0]            planned_room;
   logic [7:0]            planned_rate;
@@ -133,6 +140,13 @@ module fetch_sequencer #(
   logic [UNIT_WIDTH-1:0] window_threshold;
   logic [7:0]            rate_units;
   logic [7:0]            rate_after_cycle;
+  logic [7:0]            rate_extra;
+  logic [7:0]            fabric_rate;
+  logic                  data_ready;
+  logic                  lookahead_yields;
+  logic                  empty_descriptor;
+  logic                  marker_charge;
+  logic [5:0]            marker_timer;
   logic [4:0]            fabric_beats;
   logic [4:0]            fabric_after_cycle;
   logic [4:0]            commit_beats;
@@ -148,7 +162,7 @@ module fetch_sequencer #(
 
   // Lookahead reads of count and header
   assign lookahead_address = lookahead_header ? {lookahead_delta_address, 1'b0} : lookahead_count_address;
-  assign commit_lookahead = lookahead_valid && ar_space && !tags_outstanding[6];
+  assign commit_lookahead = lookahead_valid && ar_space && !tags_outstanding[6] && !lookahead_yields;
   assign lookahead_advance = commit_lookahead && lookahead_header;
 
   always_ff @(posedge clk) begin
@@ -276,6 +290,7 @@ module fetch_sequencer #(
       end
       burst_beats <= 5'd0;
       burst_work <= 7'd0;
+      burst_lead <= 1'b0;
     end else if (phase_done) begin
       walk_block <= plan_argument_block;
       walk_end <= {6'd0, plan_argument_end};
@@ -284,6 +299,7 @@ module fetch_sequencer #(
       burst_block <= plan_argument_block;
       burst_beats <= 5'd0;
       burst_work <= 7'd0;
+      burst_lead <= 1'b0;
     end else if (step) begin
       walk_block <= walk_block + 27'd1;
       walk_slot <= 2'd0;
@@ -294,12 +310,18 @@ module fetch_sequencer #(
         burst_block <= walk_block + 27'd1;
         burst_beats <= 5'd0;
         burst_work <= 7'd0;
+        burst_lead <= 1'b0;
       end else begin
         burst_beats <= beats_after;
         burst_work <= work_after;
+        burst_lead <= lead_after;
       end
     end
   end
+
+  // Note a burst whose first beat ends no record, which happens only where a
+  // short-stride argument section starts inside a record
+  assign lead_after = (burst_beats == 5'd0) ? (step_items == 3'd0) : burst_lead;
 
   // Charge the rate limiter until the last beat's records have gone, because
   // records that all end in a late beat would otherwise meet the next burst
@@ -309,7 +331,7 @@ module fetch_sequencer #(
   // argument burst needs no end charge, because the end group takes a filter
   // cycle only when the last records are culled, and each of those was
   // already charged a cycle that the filter does not spend.
-  assign closing_units = (last_step && phase == PHASE_DELTA) ? 7'(2 * LANES) : 7'd0;
+  assign closing_units = (last_step && phase == PHASE_DELTA) ? 7'(3 * LANES) : 7'd0;
   assign burst_rate = {1'b0, (phase == PHASE_ARGUMENT && spacing_units > work_after) ? spacing_units : work_after}
                     + {1'b0, closing_units};
 
@@ -335,6 +357,8 @@ module fetch_sequencer #(
       planned_length <= burst_beats[3:0];
       planned_work <= work_after;
       planned_delta <= phase == PHASE_DELTA;
+      planned_short <= short_stride;
+      planned_lead <= short_stride && lead_after;
       planned_slot <= plan_slot;
       planned_room <= 8'd128 - {3'd0, beats_after};
       planned_rate <= burst_rate;
@@ -349,15 +373,28 @@ module fetch_sequencer #(
   assign fabric_after_cycle = (fabric_beats != 5'd0) ? fabric_beats - 5'd1 : 5'd0;
   assign commit_beats = commit_lookahead ? 5'd1 : {1'b0, planned_length} + 5'd1;
 
-  assign commit_data = planned_valid
-                    && !lookahead_valid
-                    && ar_space
-                    && !tags_outstanding[6]
-                    && (beats_reserved <= planned_room)
-                    && (units_outstanding <= window_threshold)
-                    && (rate_units <= 8'(LANES))
-                    && (fabric_beats <= 5'd1)
-                    && (planned_delta || drain_clear);
+  // Let a burst that opens with a beat of no record end go a cycle early,
+  // because that beat needs no filter cycle
+  assign rate_threshold = 8'(LANES) * (8'd1 + {7'd0, planned_lead && !planned_delta});
+
+  assign data_ready = planned_valid
+                   && ar_space
+                   && !tags_outstanding[6]
+                   && (beats_reserved <= planned_room)
+                   && (units_outstanding <= window_threshold)
+                   && (planned_delta || drain_clear);
+
+  // Below a stride of 8 dwords the read port has idle beats, so a count or
+  // header read waits for one instead of delaying a due argument burst. It
+  // yields while the burst would be due before the fabric has returned the
+  // beats ahead of it, which a lookahead beat would then push back a cycle.
+  assign fabric_rate = 8'(LANES) * (((fabric_beats == 5'd0) ? 8'd1 : {3'd0, fabric_beats}) + {7'd0, planned_lead});
+  assign lookahead_yields = data_ready && !planned_delta && planned_short && (rate_units <= fabric_rate);
+
+  assign commit_data = data_ready
+                    && !(lookahead_valid && !lookahead_yields)
+                    && (rate_units <= rate_threshold)
+                    && (fabric_beats <= 5'd1);
   assign commit = commit_lookahead || commit_data;
 
   assign request_address = commit_lookahead ? {lookahead_address_high, lookahead_address[31:5], 5'd0} : planned_address;
@@ -380,8 +417,24 @@ module fetch_sequencer #(
       tags_outstanding <= tags_outstanding + {6'd0, commit} - {6'd0, tag_release};
       beats_reserved <= beats_reserved + (commit_data ? {4'd0, planned_length} + 8'd1 : 8'd0) - {7'd0, beat_release};
       units_outstanding <= commit_data ? units_after_taken + {{(UNIT_WIDTH - 7){1'b0}}, planned_work} : units_after_taken;
-      rate_units <= commit_data ? rate_after_cycle + planned_rate : rate_after_cycle;
+      rate_units <= (commit_data ? rate_after_cycle + planned_rate : rate_after_cycle) + rate_extra;
       fabric_beats <= commit ? fabric_after_cycle + commit_beats : fabric_after_cycle;
+    end
+  end
+
+  // Charge the filter cycles that no burst pays for. A descriptor without
+  // entries or draws still takes a cycle for its end group, and the aligner
+  // needs a free cycle for an invalidate marker. The marker charge repeats
+  // while the marker waits, in case a backlog at the filter absorbed the gap.
+  assign empty_descriptor = start_descriptor && fetch_entries == 16'd0 && fetch_draws == 16'd0;
+  assign marker_charge = invalidate_request && marker_timer == 6'd0;
+  assign rate_extra = 8'(LANES) * ({7'd0, empty_descriptor} + {7'd0, marker_charge});
+
+  always_ff @(posedge clk) begin
+    if (reset || !invalidate_request) begin
+      marker_timer <= 6'd0;
+    end else begin
+      marker_timer <= marker_timer + 6'd1;
     end
   end
 

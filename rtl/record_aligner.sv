@@ -81,6 +81,7 @@ module record_aligner #(
   logic         credit_ok;
   logic         invalidate_wait;
   logic         insert_marker;
+  logic         group_demand;
   logic         group_free;
 
   logic                   hold_valid;
@@ -181,8 +182,12 @@ module record_aligner #(
   end
 
   // Credits and the invalidate marker
+  // Insert the marker only in a cycle with no delta, draw or end work in the
+  // window, so that it never delays a draw. The sequencer charges a filter
+  // cycle for it, which opens such a gap a round trip later.
   assign credit_ok = credits != 5'd0;
-  assign insert_marker = invalidate_request && !invalidate_wait && credit_ok;
+  assign group_demand = hold_valid || phase == PHASE_FINISH || delta_ready || first_ready;
+  assign insert_marker = invalidate_request && !invalidate_wait && credit_ok && !group_demand;
   assign group_free = credit_ok && !insert_marker;
 
   // Split a held delta group at the first bank conflict

@@ -92,7 +92,7 @@ module register_block #(
   logic        linked;
   logic        configured;
   logic        acknowledge;
-  logic        request_dropped;
+  logic        invalidate_owned;
   logic        idle;
   logic        invalid_descriptor;
   logic        read_error;
@@ -380,7 +380,11 @@ module register_block #(
   logic start_clear;
   logic start_snapshot;
 
-  assign start = linked & request_sync & ~acknowledge & ~invalidate_request;
+  // A pending invalidate whose transfer was dropped by a register reset stays
+  // requested until taken. Other commands start beside it, and a new
+  // invalidate waits for it, so that it gets a marker of its own.
+  assign start = linked & request_sync & ~acknowledge
+               & ~(invalidate_request & (invalidate_owned | command == COMMAND_INVALIDATE));
   assign start_load = start & (command == COMMAND_LOAD);
   assign start_invalidate = start & (command == COMMAND_INVALIDATE);
   assign start_clear = start & (command == COMMAND_CLEAR);
@@ -410,16 +414,15 @@ module register_block #(
     end
   end
 
-  // An invalidate must stay requested until taken even if the register side
-  // was reset meanwhile. Its late acknowledge is then suppressed, so that it
-  // cannot complete a newer request.
+  // Track whether the live transfer owns the pending invalidate, so that the
+  // late take of an abandoned one cannot acknowledge a newer request
   always_ff @(posedge clk_core) begin
     if (reset_core) begin
-      request_dropped <= 1'b0;
+      invalidate_owned <= 1'b0;
     end else if (start) begin
-      request_dropped <= 1'b0;
-    end else if (~request_sync) begin
-      request_dropped <= 1'b1;
+      invalidate_owned <= start_invalidate;
+    end else if (~request_sync | invalidate_taken) begin
+      invalidate_owned <= 1'b0;
     end
   end
 
@@ -429,8 +432,8 @@ module register_block #(
       acknowledge <= 1'b0;
     end else if (start & ~start_invalidate) begin
       acknowledge <= 1'b1;
-    end else if (invalidate_request & invalidate_taken) begin
-      acknowledge <= request_sync & ~request_dropped;
+    end else if (invalidate_owned & invalidate_taken) begin
+      acknowledge <= request_sync;
     end else if (~request_sync) begin
       acknowledge <= 1'b0;
     end
