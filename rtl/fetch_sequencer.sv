@@ -145,6 +145,7 @@ module fetch_sequencer #(
   logic                  data_ready;
   logic                  lookahead_yields;
   logic                  empty_descriptor;
+  logic                  empty_planned;
   logic                  marker_charge;
   logic [5:0]            marker_timer;
   logic [4:0]            fabric_beats;
@@ -361,8 +362,10 @@ module fetch_sequencer #(
       planned_lead <= short_stride && lead_after;
       planned_slot <= plan_slot;
       planned_room <= 8'd128 - {3'd0, beats_after};
-      planned_rate <= burst_rate;
+      planned_rate <= burst_rate + (empty_descriptor ? 8'(LANES) : 8'd0);
       planned_drain <= burst_drain;
+    end else if (empty_planned) begin
+      planned_rate <= planned_rate + 8'(LANES);
     end
   end
 
@@ -423,12 +426,15 @@ module fetch_sequencer #(
   end
 
   // Charge the filter cycles that no burst pays for. A descriptor without
-  // entries or draws still takes a cycle for its end group, and the aligner
-  // needs a free cycle for an invalidate marker. The marker charge repeats
-  // while the marker waits, in case a backlog at the filter absorbed the gap.
+  // entries or draws still takes a cycle for its end group, which goes on the
+  // burst still waiting ahead of it, so that the cycle is charged in stream
+  // order. The aligner needs a free cycle for an invalidate marker, and that
+  // charge repeats while the marker waits, in case a backlog absorbed the gap.
   assign empty_descriptor = start_descriptor && fetch_entries == 16'd0 && fetch_draws == 16'd0;
+  assign empty_planned = empty_descriptor && !(step && close_burst) && planned_valid && !commit_data;
   assign marker_charge = invalidate_request && marker_timer == 6'd0;
-  assign rate_extra = 8'(LANES) * ({7'd0, empty_descriptor} + {7'd0, marker_charge});
+  assign rate_extra = 8'(LANES) * ({7'd0, empty_descriptor && !(step && close_burst) && !empty_planned}
+                                 + {7'd0, marker_charge});
 
   always_ff @(posedge clk) begin
     if (reset || !invalidate_request) begin
