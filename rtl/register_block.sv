@@ -203,12 +203,20 @@ module register_block #(
   logic finish_core;
   logic issue_transfer;
   logic issue_reload;
+  logic reload_due;
+  logic transfer_loads;
   logic copy_counters;
 
   assign finish_local = transfer & (~core_command | core_reset_sync);
   assign finish_core = transfer & request_owned & (handshake_done | handshake_lost) & ~core_reset_sync;
-  assign issue_transfer = transfer & core_command & ~core_reset_sync & ~request_owned & handshake_idle;
-  assign issue_reload = port_ready & handshake_idle & ~issue_transfer & (reload_pending | ~configured_sync);
+  // Send the configuration ahead of any other command after a reset, because
+  // an invalidate can wait at the filter for as long as cmd_ready is low. A
+  // CONTROL or ADDRESS_HIGH write carries the whole configuration itself.
+  assign reload_due = port_ready & (reload_pending | ~configured_sync);
+  assign transfer_loads = reg_write & (word == WORD_CONTROL | word == WORD_ADDRESS_HIGH);
+  assign issue_transfer = transfer & core_command & ~core_reset_sync & ~request_owned & handshake_idle
+                        & (~reload_due | transfer_loads);
+  assign issue_reload = handshake_idle & ~issue_transfer & reload_due;
   assign copy_counters = finish_core & handshake_done & (command == COMMAND_SNAPSHOT);
 
   // next configuration
