@@ -50,7 +50,7 @@
       "+test=backpressure",
       "+test=registers",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=short_table"
     ]
   },
   "spec": "doc/specification.rst",

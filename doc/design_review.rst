@@ -8,12 +8,12 @@ that fails. Findings R1 to R11 come from that review. Findings S1 to S6 were
 found later in the plan and held for the plan as written. Each fix is now
 part of *Conduit-ICG specification* or *Conduit-ICG integration notes*.
 
-Runs named below are runs of the top-level testbench, which has one random
-run name with two seeds (``random``, seeds 1 and 2). A serious finding must
-stay covered by at least one run or by a sign-off check. The last column
-gives the bench's outcome on the RTL of commit 1a5a819 at L = 2 (on commit
-c252d8a for the short-descriptor run), and the outcome of the layout run
-``lanes2`` of commit c252d8a where a row names it.
+Runs named below are runs of the top-level testbench, whose ``random`` run
+covers seeds 1 and 2 and the latency streams. A serious finding must stay
+covered by at least one run or by a sign-off check. The last column gives the
+bench's outcome on the RTL of commit 1a5a819 at L = 2 (on commit 656964d for
+R1 and R6), and the outcome of the layout run ``lanes2`` where a row names
+it.
 
 .. list-table::
    :header-rows: 1
@@ -36,9 +36,12 @@ c252d8a for the short-descriptor run), and the outcome of the layout run
        cycle, and keeps argument bursts to two beats below a stride of
        8 dwords. ``axi_rready`` stays high.
      - ``stride20`` run (L = 2, deltas ahead of the draws), ``delta_rates``
-       run, workload run (``latency_cycles``)
+       run, workload run (``latency_cycles``), ``invalidate`` run (streams
+       with shadow invalidates), ``random`` run (streams of small
+       descriptors)
      - ``stride20`` passes latency (15 cycles), and its culled-draw rate is
-       a listed miss. ``delta_rates`` and workload pass.
+       a listed miss. ``delta_rates`` and workload pass. The streams of
+       ``invalidate`` and ``random`` pass at 14 and 16 cycles.
    * - R2
      - Forwarding matched on register index misses two registers of one
        word. At L = 4 a run from ``0x011`` to ``0x018`` splits between
@@ -90,8 +93,11 @@ c252d8a for the short-descriptor run), and the outcome of the layout run
      - An eight-entry descriptor queue whose counts and headers are read
        ahead. The specification derives the smallest descriptor that keeps
        one draw a cycle.
-     - ``short`` run
-     - Passes at commit c252d8a with 969 draws a kilocycle against 950.
+     - ``short`` and ``short_table`` runs
+     - ``short`` passes with 969 draws a kilocycle against 950, at worst
+       over buffer offsets and round trips of 48 to 52 cycles.
+       ``short_table`` misses one draw a cycle at the derivation's sizes
+       (911 draws a kilocycle), a listed miss.
    * - R7
      - With the bank taken from ``r[3:1]``, registers ``0x040``, ``0x050``,
        ``0x060`` and ``0x070`` all fall in bank 0, so four lanes check one

@@ -319,7 +319,8 @@ Every beat holds at least one packet and can be parsed on its own.
      - index count, instance count, first index
 
 A draw whose base registers both changed gives a three-dword
-``SET_REGISTERS`` packet and a four-dword ``DRAW_INDEXED`` packet in one beat.
+``SET_REGISTERS`` packet and a four-dword ``DRAW_INDEXED`` packet, which fit
+in one beat.
 
 Read requests
 -------------
@@ -338,10 +339,12 @@ within and across descriptors is free, and data returns in request order
 because every read uses one ID. ``axi_rlast`` must be high on the last beat
 of each burst and only there.
 
-The block reserves return-buffer space for every beat before it issues a
-burst, so ``axi_rready`` is high whenever the core is out of reset. Reads are
-paced by the filter's progress, so that a record waits no longer than the
-latency below however far ahead the fabric could deliver.
+The block reserves return-buffer space for every beat of the entries and
+records before it issues their burst, so ``axi_rready`` is high whenever the
+core is out of reset. Reads are paced by the filter's progress, so that a
+record waits no longer than the latency in `Throughput and latency`_ under the
+conditions given there. Beats that the fabric has held back can arrive
+together and then wait longer in the block.
 
 Errors
 ------
@@ -352,10 +355,11 @@ the last beat of its burst, is an error beat, and sets ``STATUS.READ_ERROR``.
 - An error beat for the count makes the number of draws 0.
 - An error beat for the header makes the number of entries 0.
 - From an error beat of the state-delta or argument buffer on, the rest of
-  that descriptor's entries and records are discarded, including an entry or
-  record that lies partly in the error beat. Beats still owed for the
-  descriptor are received and discarded. Packets already built are sent, and
-  the descriptor ends normally, which sends its open beat.
+  that descriptor's entries and records in buffer order are discarded,
+  including an entry or record that lies partly in the error beat. Beats still
+  owed for the descriptor are received and discarded. Reads not yet issued
+  may still be issued, and their beats are discarded. Packets already built
+  are sent, and the descriptor ends normally, which sends its open beat.
 
 An error beat of the state-delta entries therefore also discards every draw
 record of the descriptor, because the records come after the entries in the
@@ -366,17 +370,19 @@ affected.
 Throughput and latency
 ----------------------
 
-With ``cmd_ready`` held high and the fabric returning one beat a cycle:
+With ``cmd_ready`` held high and every burst returned a fixed number of
+cycles after its request, one beat a cycle:
 
 - Within one descriptor the block sends one draw a cycle at strides of 5 to 8
   dwords (20 to 32 bytes), and takes one input beat a cycle at a stride of
   8 dwords (25.6 GB/s at 800 MHz).
-- Runs of consecutive registers are checked at L writes a cycle. So are
-  scattered registers when the L writes of a cycle fall in L different shadow
-  banks. Register r is in bank ``(r[3:1] + r[6:4]) mod 8``. Writes that need
-  different 64-bit words (``r[10:1]``) of one bank are checked in different
-  cycles, so the rate falls when a group of writes meets in a bank.
-  Registers 16 apart fall in different banks.
+- Runs of consecutive registers are checked at L writes a cycle, except at
+  L = 3, where they reach 2.91 writes a cycle. Scattered registers are
+  checked at L writes a cycle when the L writes of a cycle fall in L
+  different shadow banks. Register r is in bank ``(r[3:1] + r[6:4]) mod 8``.
+  Writes that need different 64-bit words (``r[10:1]``) of one bank are
+  checked in different cycles, so the rate falls when a group of writes meets
+  in a bank. Registers 16 apart fall in different banks.
 - The latency from the edge at which the beat holding a record's last dword is
   accepted at the read port to the edge at which the beat holding its
   ``DRAW_INDEXED`` packet is accepted at the command port is at most 16
@@ -464,10 +470,10 @@ returns 0, and a write to it is acknowledged and has no effect.
      - 0
      - unchanged writes
 
-Undefined bits read 0. Other registers are read-only, and a write to them is
-acknowledged and has no effect. A write of 0 to ``SHADOW_INVALIDATE`` or
-``SNAPSHOT``, and an ``ERROR_CLEAR`` with bits 2 and 3 both 0, does nothing
-and is acknowledged at once.
+Undefined bits read 0, and so do the write-only registers. A write to a
+read-only register is acknowledged and has no effect. A write of 0 to
+``SHADOW_INVALIDATE`` or ``SNAPSHOT``, and an ``ERROR_CLEAR`` with bits 2 and
+3 both 0, does nothing and is acknowledged at once.
 
 ``DESCRIPTORS_DONE`` counts every valid descriptor, including one that had a
 read error or produced no packet. Invalid descriptors are not counted.
@@ -480,7 +486,8 @@ is low. Clearing it never stops a descriptor that is queued or in progress,
 which completes normally.
 
 ``STATUS.CORE_IN_RESET`` is 1 while the core is in reset. ``IDLE`` is 1 when
-no descriptor is queued or in progress and the output FIFO is empty.
+no descriptor is queued or in progress and no beat waits in the output FIFO or
+at the command port, and during a core reset it reads 1.
 ``INVALID_DESCRIPTOR`` and ``READ_ERROR`` are set by the events above, and
 cleared by ``ERROR_CLEAR`` or by a core reset. ``STATUS`` follows the core
 within four ``clk_reg`` cycles.
@@ -499,8 +506,9 @@ A transfer is requested by raising ``reg_req`` with ``reg_write``,
 edge at which ``reg_ack`` is high. ``reg_ack`` is high for one cycle for each
 transfer, and ``reg_rdata`` is valid with it. The requester must hold its
 request until then, and in the cycle after the acknowledge either lower
-``reg_req`` or present the next transfer. Reads are acknowledged within three
-cycles of the edge that first samples the request.
+``reg_req`` or present the next transfer. Reads, and writes that the core
+does not take, are acknowledged within three cycles of the edge that first
+samples the request.
 
 A write to ``CONTROL``, ``ADDRESS_HIGH``, ``SHADOW_INVALIDATE``,
 ``ERROR_CLEAR`` or ``SNAPSHOT`` is acknowledged only after the core has
@@ -515,7 +523,11 @@ Shadow invalidate
 
 A write of 1 to ``SHADOW_INVALIDATE`` clears every valid bit of the shadow,
 so every write checked after it is changed. The invalidate enters the filter
-between two groups of writes, and the write is acknowledged once it has. All
+between two groups of writes, in a cycle in which the filter has no other
+work, and the write is acknowledged once it has. In a stream at full rate
+the block opens such a cycle about one read round trip after the request, so
+this write can take that much longer than the others. While ``cmd_ready`` is
+low it waits. All
 writes of descriptors accepted at the port after the acknowledge are checked
 after the invalidate. Writes whose beats have all been accepted at the command
 port before the request are checked before it. For writes in between, the
@@ -567,14 +579,30 @@ clears the shadow's valid bits, the two error bits and the counters, and holds
 fabric's read port must be reset with it (see the integration notes). The
 register block keeps its registers, answers reads without waiting, and sends
 ``CONTROL`` and ``ADDRESS_HIGH`` to the core when the core leaves reset.
-``desc_ready`` stays low until ``ENABLE`` has reached the core, which takes a
-few ``clk_reg`` cycles after the reset ends.
+``desc_ready`` stays low until ``ENABLE`` has reached the core, at most 12
+``clk_reg`` cycles after the reset ends.
 
 A register reset alone returns every register to its reset value and holds
 ``reg_ack`` low. When it ends, the reset values of ``CONTROL`` and
-``ADDRESS_HIGH`` are sent to the core like a write. Traffic in the core
-continues, queued descriptors keep their address bits, and the core stops
-accepting descriptors once ``ENABLE`` = 0 has reached it.
+``ADDRESS_HIGH`` are sent to the core like a write. The two values reach the
+core together, within 12 ``clk_reg`` cycles of the release of ``rst_reg_n``
+when the core is out of reset. Until then the core keeps the ``ENABLE`` and
+``ADDRESS_HIGH`` that it held, and a descriptor accepted in that time uses
+them. Traffic in the core continues, queued descriptors keep their address
+bits, and the core stops accepting descriptors once ``ENABLE`` = 0 has reached
+it.
+
+A transfer still waiting for its acknowledge when the internal register
+reset begins gets none, and its write may or may not take effect in the core.
+A ``CONTROL`` or ``ADDRESS_HIGH`` value that it carries never reaches the core
+after the reset values.
+
+The reset values go to the core ahead of any ``SHADOW_INVALIDATE``,
+``ERROR_CLEAR`` or ``SNAPSHOT`` write offered after the reset. A shadow
+invalidate that was still waiting for the filter when ``rst_reg_n`` was
+asserted stays requested until the filter takes its marker, and later writes
+are taken beside it. A new ``SHADOW_INVALIDATE`` write waits until that
+marker has been taken.
 
 In the first cycle after a reset ends, a transfer offered on a port of that
 domain waits until the port is ready. No port accepts a transfer while the

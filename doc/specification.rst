@@ -248,7 +248,8 @@ vectors are loaded through ``clock_gate`` instances, one for each 32 bits
 reset clears all valid bits in one cycle.
 
 A write of 1 to ``SHADOW_INVALIDATE`` crosses into the core and enters the
-filter as a marker that takes one group slot. The valid vectors are cleared
+filter as a marker in a group slot that no delta, draw or end group needs
+(see `Fetch sequencer pacing`_). The valid vectors are cleared
 on the marker's edge t + 2, where it enters the write stage. This is the edge
 of the last older group's bank write, and the clear overrides the valid bits
 that this write would set. The first group after the marker samples its
@@ -277,8 +278,8 @@ Fetch sequencer pacing
 ----------------------
 
 The sequencer counts work in units. A draw record is L units, a delta entry
-is 1 unit, and the filter takes L units a cycle. Count and header reads go
-ahead of data and are not held back. Each data burst (delta entries or draw
+is 1 unit, and the filter takes L units a cycle. Count and header reads are
+not held back by the limiters. Each data burst (delta entries or draw
 records) must pass the four limiters below before it is issued.
 
 .. list-table::
@@ -291,11 +292,13 @@ records) must pass the four limiters below before it is issued.
      - Data burst issues while
    * - Rate
      - Argument burst: max(records x L, (beats - 1 + records that end in
-       the last beat) x L), plus L for the descriptor's last argument burst.
-       Delta burst: 1 unit for each entry, plus 2L for the descriptor's last
-       delta burst.
+       the last beat) x L). Delta burst: 1 unit for each entry, plus 3L for
+       the descriptor's last delta burst. L more on the burst waiting to
+       issue for each descriptor that has neither entries nor draws, and L
+       for an invalidate marker.
      - L units a cycle
-     - charge <= L
+     - charge <= L, or <= 2L for an argument burst below a stride of
+       8 dwords whose first beat ends no record
    * - Fabric
      - 1 for every beat of every burst, count and header included
      - 1 a cycle
@@ -313,11 +316,33 @@ records) must pass the four limiters below before it is issued.
 R is the round trip, measured on the count reads. The rate limiter lets a
 burst issue when at most one filter cycle of charged work remains, so issue
 never runs ahead of the filter. Its second term for argument bursts holds the
-next burst until the records that end in a late beat have gone. The extra 2L
-and L pay for the partial groups at the ends of a delta section and the end
-group that closes a descriptor, which the filter takes without units. The
-fabric limiter is needed because the fabric returns one beat a cycle, so
-count and header beats also delay the data behind them.
+next burst until the records that end in a late beat have gone. A burst whose
+first beat ends no record (where an argument section starts inside a record)
+may go a cycle earlier, because that beat needs no filter cycle.
+
+Every filter cycle must be charged, or each one that is not delays every
+later draw of the stream. The extra 3L pays for the partial groups at both
+ends of a delta section and for the cycle in which its first group passes
+through the aligner's hold register. A descriptor without entries or draws
+still takes a cycle for its end group. That cycle is charged on the burst
+that still waits to issue when the walk reaches the descriptor, or at once
+when none waits, so that it falls in stream order. The end group of a
+descriptor with draws needs a cycle of its own only when its last records
+are culled, and each of those was charged a cycle that the filter does not
+spend. The aligner inserts an invalidate marker only in a cycle that has no
+delta, draw or end work, and the sequencer charges L when the marker is
+requested, and again every 64 cycles while it waits, to open such a cycle a
+round trip later.
+
+The fabric limiter is needed because the fabric returns one beat a cycle, so
+count and header beats also delay the data behind them. Below a stride of
+8 dwords the read port has idle beats, because a beat carries more than one
+record. There a count or header read waits while the next argument burst
+would be due before the fabric has returned the beats ahead of it (charge <=
+L x (max(fabric charge, 1) + 1 for an early burst)), and takes an idle beat
+instead, so that the data bursts of a stream of short descriptors keep their
+slots. At larger strides, and ahead of delta bursts, count and header reads
+go first.
 
 The drain limiter charges every delta entry at one cycle, the rate when every
 write meets another in a bank. No argument burst issues until that charge
@@ -453,8 +478,15 @@ inside ``clock_gate``, with SE tied to ``scan_en``.
      - Standard-cell rails
    * - M5
      - Straps, which also cross the macros' M4 supply pins
+   * - M6
+     - Straps 0.288 um wide at a 5.4 um pitch
+   * - M7
+     - Straps 0.544 um wide at a 10.8 um pitch
    * - M8, M9
      - Mesh. Its straps are the block's supply pins.
+
+Vias join M1 to M2, M2 to M5, and each layer from M5 to M9 to the next.
+The M6 and M7 straps share their layers with the clock trunks.
 
 Signals are routed on M1 to M7 only.
 
@@ -614,12 +646,14 @@ draw stream takes 8 cycles, so the beat is accepted at edge 13, or 14 in the
 late case. The output FIFO stays empty in such a stream, so the packer's beat
 goes straight to the output register.
 
-The testbench measures a worst latency of 15 cycles in the workload run and
-in the ``stride20`` run (see `Testbench results`_), one more than the late
-case. Only one cycle therefore remains under the limit. Any stage that timing
-closure adds between the west pins and the command port must be paid for by
-removing one elsewhere on that path. The workload run prints the longest
-latency (``latency_cycles``), which sign-off compares with the limit.
+The testbench measures a worst latency of 15 cycles in the workload and
+``stride20`` runs, and 16 in the streams of small descriptors of the
+``random`` run (see `Testbench results`_), two more than the late case. No
+cycle therefore remains under the limit. Any stage that timing closure adds
+between the west pins and the command port must be paid for by removing one
+elsewhere on that path. The workload run prints its longest latency
+(``latency_cycles``), which sign-off compares with the limit, and every run
+that checks latency fails on a draw above it.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -784,7 +818,7 @@ Culled draws are read and charged like the others, so reads bring one record
 a cycle whether it survives or not. When a share of the draws is culled, the
 survivors reach the filter at less than one a cycle and the draw rate at the
 command port falls by about that share. The ``stride20`` run shows this with
-20% of its draws culled.
+about 15% of its draws culled (860 draws a kilocycle).
 
 No pacing meets both the requirement that culled draws cost no cycle and the
 16-cycle latency when culls fall at random. A cull is known only when its
@@ -799,10 +833,11 @@ window of 300 cycles the pacing would have to aim at about three standard
 deviations, some 13 survivors queued ahead of the filter. Each queued
 survivor adds a cycle to the latency of the draws behind it, and a draw with
 none queued ahead of it already takes 13 or 14 of the 16 cycles (see
-`Latency`_), which leaves room for two or three. The design keeps the latency bound and the
-pacing of R1, and the draw rate falls by about the culled share (860 draws a
-kilocycle in the ``stride20`` run, a listed miss). Letting reads run ahead by
-the culls seen so far took the worst latency to 28 to 30 cycles.
+`Latency`_), which leaves room for two or three. The design keeps the
+latency bound and the pacing of R1, and the draw rate falls by about the
+culled share (about 800 draws a kilocycle with 20% culled), which makes
+``stride20`` a listed miss. Letting reads run ahead by the culls seen so far
+took the worst latency to 28 to 30 cycles.
 
 Holding ``axi_rready`` low, which the plan does not do, would keep the surplus
 in the fabric, where the latency has not yet started, but by the following
@@ -812,7 +847,7 @@ cycles after the records that called for it. In those five cycles about eight
 records are accepted at a stride of 5 dwords, 6.4 survivors on average with a
 standard deviation of sqrt(8 x 0.2 x 0.8) = 1.1. For no bubble over hundreds
 of such intervals the queue ahead of the filter would have to hold about three
-survivors, and the measured worst latency of 15 cycles leaves room for one. No
+survivors, and the measured worst latency of 16 cycles leaves room for none. No
 such design was built or simulated.
 
 Short descriptors
@@ -828,22 +863,37 @@ read port.
 
 The count of a descriptor is read when it enters the eight-entry queue. The
 seven descriptors ahead of it must keep the filter busy for two round trips,
-one for the count and one for the arguments, so 7 D >= 2 T.
+one for the count and one for the arguments, so 7 D >= 2 T. The block's own
+stages add 14 cycles to the two reads: 4 from acceptance to the count read,
+3 on each read, 2 from the count result to the header result, and 2 from
+there to the first argument read. With T the fabric's latency after the
+``AR`` handshake, the block therefore needs 7 D >= 2 T + 14.
 
 .. list-table::
    :header-rows: 1
 
    * - Round trip T
-     - Smallest D at one draw a cycle
+     - Smallest D at one draw a cycle, 7 D >= 2 T
+     - Smallest D measured
    * - 64 cycles
      - 19
+     - 21
    * - 100 cycles
      - 29
+     - 32
+
+The sizes of the second column are not reached (0.91 draws a cycle at 19
+draws and 64 cycles, 0.94 at 29 draws and 100 cycles), which is a listed
+miss of the ``short_table`` run. At the sizes of the third column the
+testbench measures one draw a cycle.
 
 The ``short`` run uses descriptors of 32 draws at a stride of 20 bytes with a
-memory latency of 50 cycles. It must sustain at least 0.95 draws a cycle. The
-5% allows for the cycles lost where one descriptor's records end and the next
-one's begin.
+memory latency of 50 cycles. It must sustain at least 0.95 draws a cycle, for
+every offset of the buffers and for round trips of 48 to 52 cycles. The 5%
+allows for the cycles lost where one descriptor's records end and the next
+one's begin. With the buffers at the start of a 32-byte block no cycle is
+lost. An argument buffer that starts inside a record loses one cycle a
+descriptor, because its first beat ends no record.
 
 Delta rates
 ~~~~~~~~~~~
@@ -883,7 +933,7 @@ Testbench results
 -----------------
 
 The top-level testbench gave the figures below at L = 2 on the RTL of commit
-c252d8a. The one miss is listed in ``signoff/pending``.
+656964d. The two misses are listed in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -910,7 +960,7 @@ c252d8a. The one miss is listed in ``signoff/pending``.
      - 1,000
      - pass
    * - ``stride20``
-     - Draws a kilocycle, 20% culled
+     - Draws a kilocycle, about 15% culled
      - 1,000
      - 860
      - miss
@@ -919,14 +969,45 @@ c252d8a. The one miss is listed in ``signoff/pending``.
      - 16 at most
      - 15
      - pass
+   * - ``invalidate``
+     - Worst latency in cycles of a stream of 2,000 draws with up to six
+       shadow invalidates, round trips of 4 and 20 cycles
+     - 16 at most
+     - 14
+     - pass
+   * - ``resets``
+     - ``clk_reg`` cycles to acknowledge a write after a register reset
+       that abandons an invalidate, with ``cmd_ready`` low
+     - 20 at most
+     - 5
+     - pass
    * - ``short``
-     - Draws a kilocycle, descriptors of 32 draws
+     - Draws a kilocycle, descriptors of 32 draws, worst over buffer
+       offsets and round trips of 48 to 52 cycles
      - 950
      - 969
      - pass
+   * - ``short_table``
+     - Draws a kilocycle at 19 draws and 64 cycles and at 29 draws and
+       100 cycles
+     - 990
+     - 911
+     - miss
    * - ``delta_rates``
      - Writes a kilocycle for runs, registers 16 apart and scattered
        registers in distinct banks
      - 2,000 (L a cycle)
      - 2,000 each
+     - pass
+   * - ``random``
+     - Worst latency in cycles, streams of small descriptors with shadow
+       invalidates, error beats and invalid descriptors, round trips of 1 to
+       40 cycles, and of descriptors of up to 60 records
+     - 16 at most
+     - 16
+     - pass
+   * - ``random``
+     - Worst latency in cycles, six descriptors that end without a charge
+     - 16 at most
+     - 15
      - pass

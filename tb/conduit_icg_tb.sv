@@ -9,6 +9,7 @@ module conduit_icg_tb;
   localparam int DRAIN_QUIET_CYCLES = 100;
   localparam int WRITE_ACK_LIMIT = 64;
   localparam int READ_ACK_LIMIT = 3;
+  localparam int COMMAND_ACK_LIMIT = 20;
 
   // The round trip that sizes the read window also spans the block's own stages, up to READ_STAGES cycles.
   // With cmd_ready low, up to DOWNSTREAM_DRAWS draws fit past the aligner: the output FIFO, the 16 credited
@@ -150,6 +151,8 @@ module conduit_icg_tb;
   string test_name;
   int seed = 1;
   int lanes = 0;
+  int latency_streams_worst = 0;
+  bit started = 0;
   logic [7:0] address_high = 8'h00;
   bit enable_off = 0;
   logic [127:0] offers[$];
@@ -250,6 +253,22 @@ module conduit_icg_tb;
     repeat (6) @(posedge clk_reg);
     #1.3 rst_reg_n = 1'b1;
     repeat (4) @(posedge clk_core);
+
+    // Close the earlier part of a run that chains several tests, and restore the port defaults
+    if (started) begin
+      void'(board.check(0, "end of the earlier test"));
+      board.restart();
+      board.clear_latency();
+      memory.latency = 40;
+      memory.ar_stall_percent = 0;
+      memory.r_gap_percent = 0;
+      sink.mode = READY_ALWAYS;
+      sink.check_latency = 1;
+      stim.random_reserved = 1;
+      stim.no_entry_percent = 0;
+      stim.no_record_percent = 0;
+    end
+    started = 1;
     #(period_ns * 0.4) rst_core_n = 1'b1;
     repeat (4) @(posedge clk_reg);
 
@@ -1143,6 +1162,453 @@ module conduit_icg_tb;
     end
   endtask
 
+  // Judge the worst draw latency since the last clear
+  function automatic void judge_latency(string label);
+    $display("%s: worst latency %0d cycles over %0d draws, %0d above the limit of %0d", label, board.latency_max,
+             board.latency_count, board.latency_over, LATENCY_LIMIT);
+    if (board.latency_count == 0) fail($sformatf("%s: no draw latency was measured", label));
+    if (board.latency_max > LATENCY_LIMIT)
+      fail($sformatf("%s: worst latency %0d cycles, the limit is %0d, %0d draws above it (%s)", label,
+                     board.latency_max, LATENCY_LIMIT, board.latency_over, board.latency_worst));
+  endfunction
+
+  task automatic wait_until_cycle(longint cycle);
+    while (core_cycle < cycle) @(posedge clk_core);
+  endtask
+
+  // Invalidates under one long stride-20 descriptor
+  task automatic test_latency_invalidate();
+    int round_trips [2] = '{4, 20};
+    int invalidates [4] = '{0, 1, 3, 6};
+    int worst;
+    longint start;
+    string label;
+
+    start_up();
+    sink.check_latency = 0;
+    worst = -1;
+    foreach (round_trips[t]) begin
+      foreach (invalidates[n]) begin
+        label = $sformatf("round trip %0d, %0d invalidates", round_trips[t], invalidates[n]);
+        memory.latency = round_trips[t];
+        board.clear_latency();
+        stim.add_draws(2000);
+        offer(stim.build(address_high, 2000, 2000, 5));
+        wait_offers_taken();
+        start = core_cycle;
+
+        // Write the invalidates 200 cycles apart from cycle 300
+        for (int k = 0; k < invalidates[n]; k++) begin
+          wait_until_cycle(start + 300 + 200 * k);
+          write_register(SHADOW_INVALIDATE, 32'h1);
+        end
+        drain(label);
+        judge_latency(label);
+        if (board.latency_max > worst) worst = board.latency_max;
+      end
+    end
+    $display("FIGURE latency_invalidate_cycles %0d", worst);
+  endtask
+
+  // Descriptor ends, culls and empty descriptors at a round trip of one cycle
+  task automatic test_latency_ends();
+    start_up();
+    sink.check_latency = 0;
+    memory.latency = 1;
+    stim.random_reserved = 0;
+    board.clear_latency();
+
+    stim.add_entry('h000, 32'hbb069045);
+    stim.add_entry('h080, 32'h3);
+    stim.add_entry('h100, 32'hcb854bdc);
+    stim.add_record(0, 1, $urandom, 32'h2f7a3e56, 32'h810cfda6);
+    stim.add_record(32'd1542558906, 1, $urandom, 32'ha6da5197, 32'h5c0cdd12);
+    stim.add_record(32'd99840688, 32'd3928538219, $urandom, 32'h15fa2727, 32'hc1d0ec4b);
+    offer(stim.build_placed(address_high, 32'd3615979131, 3, 6, 0, 8, 28));
+
+    stim.add_entry('h000, 32'hbe7bff7b);
+    stim.add_entry('h080, 32'h4541603e);
+    stim.add_entry('h100, 32'hb9dcc86b);
+    stim.add_entry('h180, 32'h002bc5c9);
+    stim.add_record(3, 32'd3525874729, $urandom, 32'hfc3a66fd, 32'h1d525b21);
+    stim.add_record(1, 1, $urandom, 32'hbb2ed19d, 32'hfbd11d0a);
+    stim.add_record(1, 1, $urandom, 32'hb776799c, 32'hfe3b9514);
+    stim.add_record(6, 1, $urandom, 32'hf5b3739a, 32'hb02926d2);
+    stim.add_record(1, 1, $urandom, 32'hda586679, 32'hc163673e);
+    offer(stim.build_placed(address_high, 5, 8, 7, 20, 8, 8));
+
+    stim.add_record(32'd3390520432, 1, $urandom, 32'hda586679, 32'hc163673e);
+    stim.add_record(32'd1580830992, 1, $urandom, 32'h7df8e2c6, 32'hcea3adfd);
+    stim.add_record(32'd2059401773, 32'd2984291861, $urandom, 32'h7df8e2c6, 32'hcea3adfd);
+    stim.add_record(32'd438227621, 32'd168724198, $urandom, 32'hc4b25cd1, 32'h793c7585);
+    stim.add_record(3, 32'd3777761631, $urandom, 32'hc4b25cd1, 32'h793c7585);
+    stim.add_record(32'd3106131161, 1, $urandom, 32'hee59d9df, 32'h793c7585);
+    stim.add_record(5, 32'd3235249208, $urandom, 32'hee59d9df, 32'h793c7585);
+    offer(stim.build_placed(address_high, 7, 9, 7, 4, 8, 24));
+
+    offer(stim.build_placed(address_high, 0, 0, 9, 20, 24, 20));
+    offer(stim.build_placed(address_high, 0, 1, 8, 20, 16, 8));
+
+    stim.add_record(32'd474485919, 32'd331206673, $urandom, 32'hee59d9df, 32'h793c7585);
+    stim.add_record(32'd1272216839, 1, $urandom, 32'h03a62058, 32'h4906f578);
+    stim.add_record(8, 1, $urandom, 32'h284751a0, 32'h4906f578);
+    stim.add_record(0, 1, $urandom, 32'h49c27a4e, 32'h4906f578);
+    offer(stim.build_placed(address_high, 4, 6, 5, 0, 24, 12));
+
+    drain("descriptor ends");
+    judge_latency("descriptor ends");
+    $display("FIGURE latency_ends_cycles %0d", board.latency_max);
+  endtask
+
+  // Break one descriptor rule
+  function automatic logic [127:0] invalid_descriptor();
+    logic [127:0] descriptor;
+
+    stim.add_draws(2);
+    descriptor = stim.build(address_high, 2, 2, 5);
+    case ($urandom % 5)
+      0: descriptor[1:0] = 2'(1 + $urandom % 3);
+      1: descriptor[33:32] = 2'(1 + $urandom % 3);
+      2: descriptor[66:64] = 3'(1 + $urandom % 7);
+      3: descriptor[119:112] = 8'($urandom % 5);
+      default: descriptor[127:120] = 8'(1 + $urandom % 255);
+    endcase
+    return descriptor;
+  endfunction
+
+  // Mark one block that the descriptor reads as an error beat
+  function automatic void add_read_error(logic [127:0] descriptor);
+    logic [31:0] argument;
+    logic [31:0] delta;
+    logic [31:0] count;
+    longint unsigned draws;
+    int entries;
+    int stride;
+    logic [31:0] address;
+
+    argument = descriptor[31:0];
+    count = descriptor[63:32];
+    delta = descriptor[95:64];
+    stride = descriptor[119:112];
+    draws = image.read_dword(address_high, count);
+    if (draws > descriptor[111:96]) draws = descriptor[111:96];
+    entries = image.read_dword(address_high, delta) & 32'hFFFF;
+    case ($urandom % 4)
+      0: address = count;
+      1: address = delta;
+      2: address = entries > 0 ? delta + 32'(8 + 8 * ($urandom % entries)) : count;
+      default: address = draws > 0 ? argument + 32'($urandom % (4 * (stride * (draws - 1) + 5))) : delta;
+    endcase
+    image.set_error(block_of(address_high, address), 8'(1 + $urandom % 2));
+  endfunction
+
+  // Random streams of small descriptors at fixed round trips
+  task automatic test_latency_random(string mix, int stream_seed);
+    bit wide;
+    int phases;
+    int batch;
+    int offered;
+    logic [127:0] descriptor;
+
+    void'($urandom(stream_seed));
+    $display("latency streams: mix %s, seed %0d", mix, stream_seed);
+    if (mix != "plain" && mix != "invalidate" && mix != "errors" && mix != "large")
+      fail($sformatf("unknown mix %s", mix));
+    wide = mix == "large";
+    phases = wide ? 8 : 32;
+    batch = wide ? 25 : 20;
+
+    // Weight the small streams towards descriptors with no entries or no records, because runs of empty
+    // descriptors are what the rate limiter does not charge for.
+    if (!wide) begin
+      stim.no_entry_percent = 50;
+      stim.no_record_percent = 50;
+    end
+    start_up();
+    sink.check_latency = 0;
+    board.clear_latency();
+    offered = 0;
+    for (int phase = 0; phase < phases; phase++) begin
+      memory.latency = wide ? 1 + $urandom % 21 : 1 + $urandom % 40;
+      for (int d = 0; d < batch; d++) begin
+        if (mix == "errors" && $urandom % 8 == 0) begin
+          offer(invalid_descriptor());
+          continue;
+        end
+        if (wide) descriptor = stim.mixed_descriptor(address_high, 60, 50, 16, 60, 96);
+        else descriptor = stim.mixed_descriptor(address_high, 10, 10, 9, 60, 96);
+        if (mix == "errors" && $urandom % 2 == 0) add_read_error(descriptor);
+        offer(descriptor);
+      end
+      offered += batch;
+
+      // Invalidate at random points while the batch goes in
+      if (mix == "invalidate") begin
+        while (offers.size() > 0) begin
+          repeat (10 + $urandom % 120) @(posedge clk_core);
+          write_register(SHADOW_INVALIDATE, 32'h1);
+        end
+      end
+      drain($sformatf("%s phase %0d", mix, phase));
+      $display("%s phase %0d: round trip %0d, worst latency so far %0d cycles", mix, phase, memory.latency,
+               board.latency_max);
+    end
+    judge_latency($sformatf("random %s streams", mix));
+    $display("latency streams: mix %s, %0d descriptors, worst latency %0d cycles", mix, offered, board.latency_max);
+    if (board.latency_max > latency_streams_worst) latency_streams_worst = board.latency_max;
+    stim.no_entry_percent = 0;
+    stim.no_record_percent = 0;
+  endtask
+
+  // Draws a cycle over descriptors 10 to 50 of a stream of 60
+  // The rate runs from the first draw of descriptor 10 to the first draw of descriptor 51, so that each
+  // descriptor in the window pays for exactly one gap.
+  task automatic measure_short(int draws, int round_trip, int argument_offset, int delta_offset, int count_offset,
+                               int required, inout int worst);
+    string label;
+    int base;
+    longint start;
+    longint stop;
+    int counted;
+    int rate;
+
+    label = $sformatf("%0d draws, round trip %0d, argument +%0d, header +%0d, count +%0d", draws, round_trip,
+                      argument_offset, delta_offset, count_offset);
+    memory.latency = round_trip;
+    base = board.descriptors_accepted + board.invalid_accepted;
+    for (int d = 0; d < 60; d++) begin
+      stim.add_draws(draws);
+      offer(stim.build_placed(address_high, draws, draws, 5, argument_offset, delta_offset, count_offset));
+    end
+    drain(label);
+
+    start = -1;
+    stop = -1;
+    counted = 0;
+    for (int d = 0; d < board.draw_cycles.size(); d++) begin
+      if (board.draw_owners[d] == base + 10 && start < 0) start = board.draw_cycles[d];
+      if (board.draw_owners[d] == base + 51 && stop < 0) stop = board.draw_cycles[d];
+      if (board.draw_owners[d] >= base + 10 && board.draw_owners[d] <= base + 50) counted++;
+    end
+    if (start < 0 || stop < 0 || counted != 41 * draws) begin
+      fail($sformatf("%s: %0d draws of descriptors 10 to 50 seen, expected %0d", label, counted, 41 * draws));
+      worst = 0;
+      return;
+    end
+    rate = int'(1000 * longint'(counted) / (stop - start));
+    $display("%s: %0d draws in %0d cycles, %0d a kilocycle", label, counted, stop - start, rate);
+    if (1000 * longint'(counted) < longint'(required) * (stop - start))
+      fail($sformatf("%s: %0d draws in %0d cycles, below %0d a kilocycle", label, counted, stop - start, required));
+    if (worst < 0 || rate < worst) worst = rate;
+  endtask
+
+  // Short descriptors over round trips and buffer offsets
+  task automatic test_short_offsets();
+    int worst;
+
+    start_up();
+    sink.check_latency = 0;
+    board.clear_latency();
+    worst = -1;
+
+    // Sweep every argument offset at 50 cycles, and two offsets at each other round trip
+    for (int argument = 0; argument < 8; argument++)
+      measure_short(32, 50, 4 * argument, 0, 0, 950, worst);
+    for (int argument = 1; argument < 8; argument += 2)
+      measure_short(32, 50, 4 * argument, 8 * ((argument + 50) % 4), 4 * ((3 * argument + 50) % 8), 950, worst);
+    for (int round_trip = 48; round_trip <= 52; round_trip++) begin
+      if (round_trip == 50) continue;
+      measure_short(32, round_trip, 4 * ((round_trip + 3) % 8), 0, 0, 950, worst);
+      measure_short(32, round_trip, 4 * ((round_trip + 6) % 8), 8 * (round_trip % 4), 4 * (round_trip % 8), 950, worst);
+    end
+    judge_latency("short descriptors");
+    $display("FIGURE short_offsets_draws_per_kcycle %0d", worst);
+    $display("FIGURE short_offsets_latency_cycles %0d", board.latency_max);
+  endtask
+
+  // Smallest descriptors that the specification gives one draw a cycle
+  task automatic test_short_table();
+    int worst;
+
+    start_up();
+    sink.check_latency = 0;
+    board.clear_latency();
+    worst = -1;
+    for (int argument = 0; argument < 8; argument += 3) begin
+      measure_short(19, 64, 4 * argument, 0, 0, 990, worst);
+      measure_short(29, 100, 4 * argument, 0, 0, 990, worst);
+    end
+    judge_latency("table sizes");
+    $display("FIGURE short_table_draws_per_kcycle %0d", worst);
+    $display("FIGURE short_table_latency_cycles %0d", board.latency_max);
+  endtask
+
+  // Repeat one state write and count the values that it sends
+  task automatic probe_write(int register, logic [31:0] value, int expected, string label);
+    int first;
+    int sent;
+
+    first = board.log.beats.size();
+    stim.add_entry(register, value);
+    offer(stim.build(address_high, 0, 0, 5));
+    drain(label);
+    sent = 0;
+    for (int b = first; b < board.log.beats.size(); b++) sent += board.log.values[b];
+    if (sent != expected) fail($sformatf("%s: %0d values sent for register %03h, expected %0d", label, sent, register, expected));
+  endtask
+
+  // Count the core cycles with desc_ready high over some clk_reg cycles
+  task automatic count_desc_ready(int cycles, output int high);
+    longint stop;
+
+    @(posedge clk_reg);
+    stop = longint'($realtime / 1ns) + 10 * longint'(cycles - 1);
+    high = 0;
+    while (longint'($realtime / 1ns) < stop) begin
+      @(posedge clk_core);
+      if (desc_ready) high++;
+    end
+  endtask
+
+  bit command_done;
+  int command_wait;
+
+  task automatic send_command(logic [15:0] address, logic [31:0] value);
+    command_done = 0;
+    write_register(address, value, 4000);
+    command_wait = registers.last_wait;
+    command_done = 1;
+  endtask
+
+  // Register reset while an invalidate waits behind a stalled command port
+  task automatic reset_under_invalidate(string action, int register, inout int worst_wait, inout int worst_ready);
+    logic [31:0] value;
+    logic [31:0] unused;
+    logic [15:0] address;
+    logic [31:0] data;
+    int abandoned;
+    int ready_high;
+    int window_high;
+    int waited;
+    bit held;
+
+    $display("register reset case: %s", action);
+
+    // Write the probe register ahead of the invalidate, in a beat of its own
+    value = $urandom;
+    probe_write(register, value, 1, {action, ": first write"});
+
+    // Fill the output FIFO, the coalescer and the filter
+    sink.check_latency = 0;
+    sink.mode = READY_HELD_LOW;
+    stim.add_draws(1000);
+    offer(stim.build(address_high, 1000, 1000, 8));
+    wait_offers_taken();
+    repeat (3000) @(posedge clk_core);
+
+    // Request an invalidate that the filter cannot take
+    // The register reset abandons this write, so it is logged at its request. Its marker must still go in
+    // ahead of every later descriptor.
+    @(posedge clk_reg);
+    board.invalidate_requested();
+    board.invalidate_acknowledged();
+    $display("STIM INVALIDATE");
+    abandoned = registers.abandoned;
+    fork
+      registers.access(1'b1, SHADOW_INVALIDATE, 32'h1, unused, 1000, 1);
+    join_none
+    repeat (20) @(posedge clk_reg);
+
+    // Reset the register block for six cycles
+    #1.1 rst_reg_n = 1'b0;
+    $display("STIM RESET_REG");
+    repeat (6) @(posedge clk_reg);
+    #2.0 rst_reg_n = 1'b1;
+    address_high = 8'h00;
+    if (registers.abandoned != abandoned + 1)
+      fail($sformatf("%s: the invalidate write was not pending at the register reset", action));
+
+    // Check that ENABLE = 0 reached the core
+    repeat (20) @(posedge clk_reg);
+    count_desc_ready(10, ready_high);
+    if (ready_high > 0)
+      fail($sformatf("%s: desc_ready high for %0d cycles from 20 clk_reg cycles after the register reset", action,
+                     ready_high));
+
+    // Act 30 cycles after the release, then hold cmd_ready low for 200 more cycles
+    address = 16'h0;
+    case (action)
+      "CONTROL": begin address = CONTROL; data = 32'h1; end
+      "SNAPSHOT": begin address = SNAPSHOT; data = 32'h1; end
+      "ERROR_CLEAR": begin address = ERROR_CLEAR; data = 32'hC; end
+      default: begin
+        enable_off = 1;
+        stim.add_draws(4);
+        offer(stim.build(address_high, 4, 4, 5));
+      end
+    endcase
+    if (address != 16'h0) begin
+      fork
+        send_command(address, data);
+      join_none
+    end
+    count_desc_ready(200, window_high);
+    if (address != CONTROL) begin
+      ready_high += window_high;
+      if (window_high > 0)
+        fail($sformatf("%s: desc_ready high for %0d cycles with ENABLE at 0 and cmd_ready low", action, window_high));
+    end
+    if (action == "descriptor" && offers.size() == 0)
+      fail("descriptor accepted after the register reset with ENABLE at 0");
+    held = address != 16'h0 && !command_done;
+
+    // Let the stream go and wait for the write
+    sink.mode = READY_ALWAYS;
+    if (address != 16'h0) begin
+      waited = 0;
+      while (!command_done && waited < 4000) begin
+        @(posedge clk_reg);
+        waited++;
+      end
+      if (!command_done) fail($sformatf("%s write never acknowledged", action));
+      $display("%s write acknowledged after %0d clk_reg cycles%s", action, command_wait,
+               held ? ", after cmd_ready rose" : "");
+      if (command_wait > COMMAND_ACK_LIMIT)
+        fail($sformatf("%s write acknowledged after %0d clk_reg cycles, the limit is %0d%s", action, command_wait,
+                       COMMAND_ACK_LIMIT, held ? " (only once cmd_ready rose after 200 cycles)" : ""));
+      if (command_wait > worst_wait) worst_wait = command_wait;
+    end
+    if (ready_high > worst_ready) worst_ready = ready_high;
+    drain({action, " after the register reset"}, action == "descriptor");
+    sink.check_latency = 1;
+
+    // Take the held descriptor, then probe the shadow
+    if (action != "CONTROL") write_register(CONTROL, 32'h1);
+    if (action == "descriptor") drain("descriptor held through the register reset");
+    probe_write(register, value, 1, {action, ": write after the abandoned invalidate"});
+
+    // Check that a later invalidate works
+    // A second register is used, so that a wrong invalidate point shows at the first probe's beat.
+    value = $urandom;
+    probe_write(register + 32, value, 1, {action, ": new write"});
+    write_register(SHADOW_INVALIDATE, 32'h1);
+    probe_write(register + 32, value, 1, {action, ": write after a later invalidate"});
+    probe_write(register + 32, value, 0, {action, ": repeated write"});
+  endtask
+
+  task automatic test_reset_invalidate();
+    string actions [4] = '{"descriptor", "CONTROL", "SNAPSHOT", "ERROR_CLEAR"};
+    int worst_wait;
+    int worst_ready;
+
+    start_up();
+    worst_wait = 0;
+    worst_ready = 0;
+    foreach (actions[a]) reset_under_invalidate(actions[a], 12'h120 + a, worst_wait, worst_ready);
+    $display("FIGURE reset_invalidate_ack_cycles %0d", worst_wait);
+    $display("FIGURE reset_invalidate_desc_ready_cycles %0d", worst_ready);
+  endtask
+
   // Run selection
   initial begin
     image = new();
@@ -1159,14 +1625,34 @@ module conduit_icg_tb;
       "workload": test_workload();
       "stride20": test_stride20();
       "words": test_words();
-      "invalidate": test_invalidate();
-      "resets": test_resets();
-      "short": test_short();
+      "invalidate": begin
+        test_invalidate();
+        test_latency_invalidate();
+      end
+      "resets": begin
+        test_resets();
+        test_reset_invalidate();
+      end
+      "short": begin
+        test_short();
+        test_short_offsets();
+      end
       "delta_rates": test_delta_rates();
       "errors": test_errors();
       "backpressure": test_backpressure();
       "registers": test_registers();
-      "random": test_random();
+      "random": begin
+        test_random();
+        void'($urandom(seed + 1));
+        test_random();
+        test_latency_ends();
+        test_latency_random("plain", 7);
+        test_latency_random("invalidate", 4);
+        test_latency_random("errors", 8);
+        test_latency_random("large", 1);
+        $display("FIGURE latency_streams_cycles %0d", latency_streams_worst);
+      end
+      "short_table": test_short_table();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

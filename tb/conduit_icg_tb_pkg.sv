@@ -443,11 +443,21 @@ package conduit_icg_tb_pkg;
     int draw_owners[$];
     int latency_max;
     int latency_count;
+    int latency_over;
+    string latency_worst;
 
     function new(memory_image image);
       this.image = image;
       log = new();
       latency_max = -1;
+    endfunction
+
+    // Start a new latency measurement
+    function void clear_latency();
+      latency_max = -1;
+      latency_count = 0;
+      latency_over = 0;
+      latency_worst = "";
     endfunction
 
     // Count, header, entries and records are separate requests, so a block shared by two of them is owed once for each
@@ -612,7 +622,13 @@ package conduit_icg_tb_pkg;
         end
         latency = int'(cycle - image.read_cycle[block]);
         latency_count++;
-        if (latency > latency_max) latency_max = latency;
+        if (latency > LATENCY_LIMIT) latency_over++;
+        if (latency > latency_max) begin
+          latency_max = latency;
+          latency_worst = $sformatf("draw %0d of descriptor %0d, record block %010h read at cycle %0d, draw at cycle %0d",
+                                    draw_cycles.size() - 1, draw_owners[$], address_of(block),
+                                    image.read_cycle[block], cycle);
+        end
         if (check_latency && latency > LATENCY_LIMIT)
           fail($sformatf("draw %0d of descriptor %0d: latency %0d cycles, the limit is %0d (record block %010h read at cycle %0d)",
                          draw_cycles.size() - 1, draw_owners[$], latency, LATENCY_LIMIT, address_of(block),
@@ -751,6 +767,9 @@ package conduit_icg_tb_pkg;
     logic [31:0] entry_value[$];
     logic [159:0] records[$];
     int draw_serial;
+    bit random_reserved = 1;
+    int no_entry_percent = 0;
+    int no_record_percent = 0;
 
     function new(memory_image image);
       this.image = image;
@@ -803,11 +822,11 @@ package conduit_icg_tb_pkg;
       if (argument_address == 0) argument_address = allocate(high, 4 * stride * records.size() + 4, 4);
 
       image.write_dword(high, count_address, count_value);
-      image.write_dword(high, delta_address, {16'($urandom), 16'(entries)});
-      image.write_dword(high, delta_address + 4, $urandom);
+      image.write_dword(high, delta_address, {random_reserved ? 16'($urandom) : 16'h0, 16'(entries)});
+      image.write_dword(high, delta_address + 4, random_reserved ? $urandom : 32'h0);
       for (int e = 0; e < entries; e++) begin
         address = delta_address + 32'(8 + 8 * e);
-        image.write_dword(high, address, {21'($urandom), entry_index[e][10:0]});
+        image.write_dword(high, address, {random_reserved ? 21'($urandom) : 21'h0, entry_index[e][10:0]});
         image.write_dword(high, address + 4, entry_value[e]);
       end
       for (int i = 0; i < records.size(); i++) begin
@@ -820,6 +839,72 @@ package conduit_icg_tb_pkg;
       entry_value.delete();
       records.delete();
       return {8'h00, 8'(stride), 16'(maximum), delta_address, count_address, argument_address};
+    endfunction
+
+    // Place a buffer at a byte offset after a 32-byte boundary
+    function logic [31:0] place(logic [7:0] high, int bytes, int offset);
+      return allocate(high, bytes + offset, 32) + 32'(offset);
+    endfunction
+
+    // Write the pending entries and records with each buffer at the given offset
+    function logic [127:0] build_placed(logic [7:0] high, logic [31:0] count_value, int maximum, int stride,
+                                        int argument_offset, int delta_offset, int count_offset);
+      logic [31:0] argument_address;
+      logic [31:0] delta_address;
+      logic [31:0] count_address;
+
+      argument_address = place(high, 4 * stride * records.size() + 4, argument_offset);
+      delta_address = place(high, 8 + 8 * entry_index.size(), delta_offset);
+      count_address = place(high, 4, count_offset);
+      return build(high, count_value, maximum, stride, argument_address, count_address, delta_address);
+    endfunction
+
+    // Random deltas, up to cull_limit percent of the records culled, and random buffer offsets
+    function logic [127:0] mixed_descriptor(logic [7:0] high, int max_draws, int max_entries, int stride_limit,
+                                            int cull_limit, int pool);
+      int entries;
+      int draws;
+      int stride;
+      int first;
+      int cull;
+      logic [31:0] count;
+      int maximum;
+
+      entries = ($urandom % 100) < no_entry_percent ? 0 : $urandom % (max_entries + 1);
+      first = $urandom % 2048;
+      for (int e = 0; e < entries; e++) begin
+        case ($urandom % 5)
+          0: add_entry((first + e) % 2048, $urandom % 4);
+          1: add_entry($urandom % pool, $urandom % 3);
+          2: add_entry(12'h7F0 + $urandom % 16, $urandom);
+          3: add_entry(128 * ($urandom % 16), $urandom);
+          default: add_entry($urandom % 2048, $urandom);
+        endcase
+      end
+      draws = ($urandom % 100) < no_record_percent ? 0 : $urandom % (max_draws + 1);
+      stride = 5 + $urandom % (stride_limit - 4);
+      cull = $urandom % (cull_limit + 1);
+      for (int i = 0; i < draws; i++) begin
+        if (($urandom % 100) < cull)
+          add_record(($urandom % 2 != 0) ? 32'h0 : 32'(1 + $urandom % 900), ($urandom % 2 != 0) ? 32'h0 : 32'h1,
+                     $urandom, $urandom, $urandom);
+        else if ($urandom % 3 == 0)
+          add_record(32'(1 + $urandom % 99), 1, 0, $urandom % 4, $urandom % 2);
+        else begin
+          draw_serial++;
+          add_record(32'(1 + $urandom % 999), 32'(1 + $urandom % 3), $urandom % 999,
+                     32'(draw_serial), $urandom % 3);
+        end
+      end
+      count = draws + $urandom % 3;
+      maximum = draws + $urandom % 2;
+      case ($urandom % 8)
+        0: count = 0;
+        1: maximum = 0;
+        2: count = 32'hFFFF_FFFF - $urandom % 256;
+        default: ;
+      endcase
+      return build_placed(high, count, maximum, stride, 4 * ($urandom % 8), 8 * ($urandom % 4), 4 * ($urandom % 8));
     endfunction
 
     // Random deltas from a small pool, culls and repeated base values

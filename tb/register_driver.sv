@@ -30,6 +30,7 @@ module register_driver
   int acknowledges = 0;
   int last_wait = 0;
   int reset_edges = 0;
+  int abandoned = 0;
 
   initial begin
     reg_req = 1'b0;
@@ -49,6 +50,7 @@ module register_driver
   initial begin
     request_t request;
     bit presented;
+    bit dropped;
 
     presented = 0;
     forever begin
@@ -63,9 +65,15 @@ module register_driver
       reg_addr = request.address;
       reg_wdata = request.wdata;
       last_wait = 0;
+      dropped = 0;
       forever begin
         @(posedge clk);
         last_wait++;
+        // Drop a transfer that the register reset catches, because the reset holds reg_ack low
+        if (!rst_n) begin
+          dropped = 1;
+          break;
+        end
         if (reg_ack) break;
         if (last_wait > request.limit) begin
           fail($sformatf("no reg_ack within %0d clk_reg cycles for a %s of %04h", request.limit,
@@ -74,8 +82,14 @@ module register_driver
         end
       end
       result = reg_rdata;
-      transfers++;
-      if (request.write) $display("STIM REG %04h %08h", request.address, request.wdata);
+      if (dropped) begin
+        abandoned++;
+        $display("register %s of %04h abandoned by the register reset after %0d cycles",
+                 request.write ? "write" : "read", request.address, last_wait);
+      end else begin
+        transfers++;
+        if (request.write) $display("STIM REG %04h %08h", request.address, request.wdata);
+      end
       void'(requests.pop_front());
       served++;
 

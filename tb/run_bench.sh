@@ -18,7 +18,7 @@ default_runs=(
   "+test=backpressure"
   "+test=registers"
   "+test=random +seed=1"
-  "+test=random +seed=2"
+  "+test=short_table"
 )
 
 # Random start values turn the macro model's unknown read data into random data, as the gate-level runs do
