@@ -21,7 +21,7 @@ commit c252d8a (FILTER_LANES = 2) gave::
      - 1,000 draws a kilocycle, worst latency 15 cycles
    * - stride20
      - fail (listed)
-     - 1,000 draws a kilocycle without culls, 860 with 20% culled, worst latency 15
+     - 1,000 draws a kilocycle without culls, 860 with about 15% culled, worst latency 15
    * - words, invalidate, resets, errors, backpressure, registers
      - pass
      -

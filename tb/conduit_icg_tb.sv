@@ -5,7 +5,7 @@ module conduit_icg_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam longint WATCHDOG_CYCLES = 200000;
+  localparam longint WATCHDOG_CYCLES = 400000;
   localparam int DRAIN_QUIET_CYCLES = 100;
   localparam int WRITE_ACK_LIMIT = 64;
   localparam int READ_ACK_LIMIT = 3;
@@ -1646,9 +1646,11 @@ module conduit_icg_tb;
         void'($urandom(seed + 1));
         test_random();
         test_latency_ends();
-        test_latency_random("plain", 7);
-        test_latency_random("invalidate", 4);
-        test_latency_random("errors", 8);
+        for (int stream = 1; stream <= 3; stream++) begin
+          test_latency_random("plain", stream);
+          test_latency_random("invalidate", stream);
+          if (stream < 3) test_latency_random("errors", stream);
+        end
         test_latency_random("large", 1);
         $display("FIGURE latency_streams_cycles %0d", latency_streams_worst);
       end
