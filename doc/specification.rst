@@ -981,6 +981,12 @@ The top-level testbench gave the figures below at L = 2 on the RTL of commit
      - 20 at most
      - 5
      - pass
+   * - ``resets``
+     - ``clk_reg`` cycles from the release of ``rst_reg_n`` to ``ENABLE`` = 0
+       in the core, with a write offered at the release and ``cmd_ready`` low
+     - 12 at most
+     - 6
+     - pass
    * - ``short``
      - Draws a kilocycle, descriptors of 32 draws, worst over buffer
        offsets and round trips of 48 to 52 cycles

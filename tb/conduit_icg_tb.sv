@@ -1571,7 +1571,7 @@ module conduit_icg_tb;
         waited++;
       end
       if (!command_done) fail($sformatf("%s write never acknowledged", action));
-      $display("%s write acknowledged after %0d clk_reg cycles%s", action, command_wait,
+      $display("register reset: %s write acknowledged after %0d clk_reg cycles%s", action, command_wait,
                held ? ", after cmd_ready rose" : "");
       if (command_wait > COMMAND_ACK_LIMIT)
         fail($sformatf("%s write acknowledged after %0d clk_reg cycles, the limit is %0d%s", action, command_wait,
@@ -1596,10 +1596,150 @@ module conduit_icg_tb;
     probe_write(register + 32, value, 0, {action, ": repeated write"});
   endtask
 
+  // Register reset with nothing pending, then a command in the first cycle that the port takes a transfer
+  task automatic reset_then_command(string action, logic [15:0] address, logic [31:0] data, int register,
+                                    inout int worst_reload);
+    logic [31:0] value;
+    realtime reset_end;
+    realtime elapsed;
+    int abandoned;
+    int before_high;
+    int after_high;
+    int reload_cycles;
+    bit early_acknowledge;
+    bit offered;
+    bit held;
+    int quiet;
+    int waited;
+    int first;
+    int sent;
+
+    $display("register reset case: %s at the release", action);
+
+    // Write the probe register ahead of the reset, in a beat of its own
+    value = $urandom;
+    probe_write(register, value, 1, {action, " at the release: first write"});
+
+    // Fill the output FIFO, the coalescer and the filter
+    sink.check_latency = 0;
+    sink.mode = READY_HELD_LOW;
+    stim.add_draws(400);
+    offer(stim.build(address_high, 400, 400, 8));
+    wait_offers_taken();
+
+    // Wait until the reads stop behind the full FIFO
+    quiet = 0;
+    waited = 0;
+    while (quiet < 100 && waited < 3000) begin
+      @(posedge clk_core);
+      waited++;
+      if (axi_arvalid || axi_rvalid || memory.bursts.size() > 0) quiet = 0;
+      else quiet++;
+    end
+    $display("%s at the release: reads stopped %0d cycles after the descriptor", action, waited - quiet);
+    if (quiet < 100 || !cmd_valid) fail($sformatf("%s at the release: the stream did not stall", action));
+    count_desc_ready(4, before_high);
+    if (before_high == 0) fail($sformatf("%s at the release: desc_ready low before the register reset", action));
+
+    // Reset the register block for six cycles
+    abandoned = registers.abandoned;
+    #1.1 rst_reg_n = 1'b0;
+    $display("STIM RESET_REG");
+    repeat (6) @(posedge clk_reg);
+    reset_end = $realtime;
+    #2.0 rst_reg_n = 1'b1;
+    address_high = 8'h00;
+
+    // Present the write from the first edge after the release, so that the port takes it in its first ready cycle.
+    // The limit of 4000 cycles lets an invalidate wait out the stalled command port.
+    command_done = 0;
+    fork
+      send_command(address, data);
+    join_none
+
+    // Watch desc_ready to 200 cycles past a descriptor offered at cycle 30, which repeats the probe write
+    // Cycles are counted from the clk_reg edge before the release, so that a fall before edge 12 counts 12 or less.
+    reload_cycles = 0;
+    after_high = 0;
+    early_acknowledge = 0;
+    offered = 0;
+    while ($realtime < reset_end + 10.0 * 230) begin
+      @(posedge clk_core);
+      elapsed = $realtime - reset_end;
+      if (desc_ready && elapsed > 10.0 * 12) after_high++;
+      if (!desc_ready && reload_cycles == 0) reload_cycles = int'($ceil(elapsed / 10.0));
+      if (command_done && reload_cycles == 0) early_acknowledge = 1;
+      if (!offered && elapsed > 10.0 * 30) begin
+        enable_off = 1;
+        stim.add_entry(register, value);
+        offer(stim.build(address_high, 0, 0, 5));
+        offered = 1;
+      end
+    end
+    held = !command_done;
+
+    if (registers.abandoned != abandoned)
+      fail($sformatf("%s at the release: a register transfer was pending at the register reset", action));
+    if (reload_cycles == 0) begin
+      reload_cycles = 230;
+      fail($sformatf("%s at the release: desc_ready still high 230 clk_reg cycles after the register reset", action));
+    end else
+      $display("%s at the release: desc_ready low %0d clk_reg cycles after the register reset", action, reload_cycles);
+    if (after_high > 0)
+      fail($sformatf("%s at the release: desc_ready high for %0d core cycles from 12 clk_reg cycles after the reset",
+                     action, after_high));
+    if (early_acknowledge)
+      fail($sformatf("%s write acknowledged before ENABLE = 0 reached the core", action));
+    if (offers.size() == 0)
+      fail($sformatf("%s at the release: descriptor accepted after the register reset with ENABLE at 0", action));
+    if (address == SHADOW_INVALIDATE && !held)
+      fail("invalidate at the release acknowledged with cmd_ready low, so the filter was not blocked");
+    if (address != SHADOW_INVALIDATE && held)
+      fail($sformatf("%s write at the release still waiting after 230 clk_reg cycles", action));
+
+    // Let the stream go and wait for the write
+    sink.mode = READY_ALWAYS;
+    waited = 0;
+    while (!command_done && waited < 4000) begin
+      @(posedge clk_reg);
+      waited++;
+    end
+    if (!command_done) fail($sformatf("%s write at the release never acknowledged", action));
+    $display("register reset: %s write at the release acknowledged after %0d clk_reg cycles%s", action, command_wait,
+             held ? ", after cmd_ready rose" : "");
+    if (address != SHADOW_INVALIDATE && command_wait > COMMAND_ACK_LIMIT)
+      fail($sformatf("%s write at the release acknowledged after %0d clk_reg cycles, the limit is %0d", action,
+                     command_wait, COMMAND_ACK_LIMIT));
+    if (reload_cycles > worst_reload) worst_reload = reload_cycles;
+
+    // Let the stream run out
+    quiet = 0;
+    waited = 0;
+    while (quiet < DRAIN_QUIET_CYCLES && waited < 20000) begin
+      @(posedge clk_core);
+      waited++;
+      quiet = cmd_valid ? 0 : quiet + 1;
+    end
+    if (quiet < DRAIN_QUIET_CYCLES) fail($sformatf("%s at the release: stream still running", action));
+    sink.check_latency = 1;
+
+    // Take the held descriptor and check the end state
+    // Only the invalidate clears the shadow, so its repeated write is culled after the other two.
+    first = board.log.beats.size();
+    write_register(CONTROL, 32'h1);
+    drain({action, " after the register reset at the release"});
+    sent = 0;
+    for (int b = first; b < board.log.beats.size(); b++) sent += board.log.values[b];
+    if (sent != int'(address == SHADOW_INVALIDATE))
+      fail($sformatf("%s at the release: %0d values sent for the repeated write of register %03h", action, sent,
+                     register));
+  endtask
+
   task automatic test_reset_invalidate();
     string actions [4] = '{"descriptor", "CONTROL", "SNAPSHOT", "ERROR_CLEAR"};
     int worst_wait;
     int worst_ready;
+    int worst_reload;
 
     start_up();
     worst_wait = 0;
@@ -1607,6 +1747,14 @@ module conduit_icg_tb;
     foreach (actions[a]) reset_under_invalidate(actions[a], 12'h120 + a, worst_wait, worst_ready);
     $display("FIGURE reset_invalidate_ack_cycles %0d", worst_wait);
     $display("FIGURE reset_invalidate_desc_ready_cycles %0d", worst_ready);
+
+    // Start a new scoreboard segment, because every check replays its segment over all invalidate points
+    start_up();
+    worst_reload = 0;
+    reset_then_command("SHADOW_INVALIDATE", SHADOW_INVALIDATE, 32'h1, 12'h130, worst_reload);
+    reset_then_command("SNAPSHOT", SNAPSHOT, 32'h1, 12'h131, worst_reload);
+    reset_then_command("ERROR_CLEAR", ERROR_CLEAR, 32'hC, 12'h132, worst_reload);
+    $display("FIGURE reset_reload_cycles %0d", worst_reload);
   endtask
 
   // Run selection

@@ -13,15 +13,17 @@ derate.
 
 The block is **not signed off**. It has been laid out to GDS and a whole
 sign-off run has been made on fourteen layouts (`runs/signoff_lanes2.rst`).
-On the fourteenth, of the committed RTL and flow, every check of the layout
-passes:
+The RTL has changed since the fourteenth layout (read pacing and the register
+reset, see RTL freeze), and the RTL of commit 656964d has not been laid out
+yet, so the layout figures below are of the RTL of commit b523e9b. On the
+fourteenth layout every check of the layout passes:
 timing, transitions, clocks, DRC, LVS, IR drop, equivalence and the
 comparison of the final netlist with the RTL; the whole run ends in SIGNOFF
 OPEN with 24 checks passed and the figures recorded. The project's clock
 report passes too, with the macro clock lead of R8 met at both corners. What
-stays open is the bench's culled-draw rate at stride 20, which holds back
-coverage, mutants and the gate-level runs, and the project's own clock-wire
-check. The open items are listed below and in `signoff/pending`.
+stays open is the bench's culled-draw rate at stride 20 and its
+short-descriptor rate at the derivation's sizes, which hold back coverage,
+mutants and the gate-level runs, and the project's own clock-wire check. The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -35,15 +37,18 @@ stage run on it from the committed scripts; `make signoff` from a clean
 checkout has not been run with the repair passes. Its sign-off run is `signoff run signoff/conduit_icg.toml -j 8
 --record --out build/signoff/full` in the checkout, which wrote
 `runs/signoff.csv`; `make signoff` makes the same run without `--record`.
-Bench figures are the same on the RTL of c252d8a and of every later commit.
+Bench figures are of the RTL of commit 656964d with the testbench of the
+commit that carries this README.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Draw rate, stride 32 bytes | 1,000 draws a kilocycle | 1,000 | bench `workload`, c252d8a |
-| Latency, last record beat to draw beat | at most 16 cycles | 15 | bench `workload` and `stride20`, c252d8a |
-| Culled draws cost no cycle (stride 20 bytes) | 1,000 draws a kilocycle | 860 (miss, listed) | bench `stride20`, c252d8a |
-| Short descriptors, 32 draws, stride 20 bytes | 950 draws a kilocycle | 969 | bench `short`, c252d8a |
-| State writes a cycle at L = 2 | L = 2 | 2.0 for runs, registers 16 apart and scattered | bench `delta_rates`, c252d8a |
+| Draw rate, stride 32 bytes | 1,000 draws a kilocycle | 1,000 | bench `workload` |
+| Latency, last record beat to draw beat | at most 16 cycles | 16 at worst (streams of small descriptors), 15 in `workload` and `stride20`, 14 with shadow invalidates; none left under the limit | bench `random`, `workload`, `stride20`, `invalidate` |
+| Culled draws cost no cycle (stride 20 bytes) | 1,000 draws a kilocycle | 860 with about 15% culled (miss, listed) | bench `stride20` |
+| Short descriptors, 32 draws, stride 20 bytes | 950 draws a kilocycle | 969 at worst over buffer offsets and round trips of 48 to 52 cycles | bench `short` |
+| One draw a cycle at the derived sizes (19 draws at 64 cycles, 29 at 100) | 1,000 draws a kilocycle (990 judged) | 911 (miss, listed); one draw a cycle from 21 and 32 draws | bench `short_table` |
+| Writes and reset values after a register reset, `cmd_ready` low | a few cycles; reset values within 12 `clk_reg` cycles | writes beside an abandoned invalidate acknowledged in 5 cycles; `ENABLE` = 0 in the core 6 cycles after the release, ahead of a new invalidate, snapshot or error clear | bench `resets` |
+| State writes a cycle at L = 2 | L = 2 | 2.0 for runs, registers 16 apart and scattered | bench `delta_rates` |
 | Cells | about 50,000 planned | 83,148 after synthesis at L = 2 (82,898 at c252d8a) | `lanes2`, b523e9b |
 | Utilization at the floorplan | 52% | 52.4% | `make reports`, `lanes2` |
 | Outline | 1.6:1, long west to east | die 217.296 x 137.430 um, core 212.976 x 133.110 um | `lanes2`, c252d8a |
@@ -66,7 +71,8 @@ padded to reach a size. The derivations are in `doc/specification.rst`.
 ## RTL freeze
 
 The RTL is frozen at commit c252d8a. The outline that 52% utilization gave
-at that commit is fixed from here on.
+at that commit is fixed from here on, and the flow keeps its core
+(`FLOORPLAN_CORE_SIZE` in `flow/config.mk`).
 
 | Outline | Width (um) | Height (um) | Area (um2) |
 |---|---|---|---|
@@ -74,14 +80,18 @@ at that commit is fixed from here on.
 | Core | 212.976 | 133.110 | 28,349.2 |
 
 A later RTL change needs a reason from a report, a review or a failing test,
-written in its commit. The changes since the freeze, none of which changes
-function or the outline, are all in the sixth, seventh and eighth layouts:
+written in its commit. The first three changes, which change no function,
+are in the sixth, seventh and eighth layouts. The last three change the
+read pacing and the register handshake, and keep the outline:
 
 | Commit | Change | Reason |
 |---|---|---|
 | 26027ca | Register arrays of four units declared as packed vectors | sign-off `rtl` report: synthesis renamed the arrays' bits, 614 RTL registers had no partner |
 | 9745c33 | `command` kept in its two-bit encoding, `planned_kind` stored as one bit | sign-off `rtl` report: three RTL registers still had no partner, 1,467 registers unproved |
 | b523e9b | Two addresses of `descriptor_queue` taken whole before their low bits are selected | failing test: Icarus Verilog rejects a part-select after a variable index into a packed array, which stopped the unit benches |
+| f49e00b | Every filter cycle charged to the rate limiter, count and header reads in idle read-port beats below a stride of 8 dwords, the invalidate marker in a free cycle; commands start beside an abandoned invalidate | failing tests: draws took 17 to 20 cycles with shadow invalidates and unpaid end groups (bench `invalidate`, `random`), 32-draw descriptors gave 914 draws a kilocycle (`short`), writes after a register reset waited for `cmd_ready` (`resets`) |
+| a7cff9c | The end group of a descriptor without entries or draws charged on the burst waiting ahead of it | failing test: random streams of small descriptors reached 17 and 18 cycles |
+| 656964d | The configuration sent after a reset ahead of a waiting invalidate, snapshot or error clear | review of the register reset: an invalidate written just after the reset held `ENABLE` = 0 back while `cmd_ready` was low |
 
 ## Build and test
 
@@ -124,9 +134,14 @@ when the content of their inputs changes.
 ## Status
 
 Closed: the specification, interface, integration notes and review table;
-the reference model; the RTL of every unit, frozen, with the three later
-changes above; the testbench (11 of its 12 runs pass, 15 of the 16 items of the `bench` check),
-with a check for each mutation survivor that a preview found; the constraints by mode;
+the reference model; the RTL of every unit, frozen, with the six later
+changes above; the testbench (10 of its 12 runs pass, 14 of the 16 items of
+the `bench` check), with a check for each mutation survivor that a preview
+found; the latency of every draw within 16 cycles in the bench's streams with
+shadow invalidates, unpaid end groups, error beats and invalid descriptors;
+the short-descriptor rate of the `short` run over buffer offsets and round
+trips; writes and the reset values after a register reset that abandons an
+invalidate; the constraints by mode;
 the flow to GDS; whole sign-off runs in both modes, on the last of which
 every layout, timing and equivalence check passes, the RTL comparison and
 the transition limits included; the macro clock lead of R8, which the clock
@@ -137,13 +152,17 @@ utilization, clock and aging timing reports, and the hand-off views.
 Open, each in `signoff/pending` or `runs/`:
 
 - The `stride20` run misses the culled-draw rate (860 against 1,000 draws a
-  kilocycle). Because every run must pass first, `mutants` and `coverage`
-  have not been judged, and `gatesim` passes every other run on both
-  netlists but fails there too. A preview with `stride20` left out of
-  `design.json` reached 99.53% of lines and 99.11% of branches and caught 29
-  of 30 mutants and 20 of 20 in control logic, after the bench got a check
-  for each survivor (`runs/bench_checks.rst`), so `stride20` is the one item
-  that keeps these four checks open.
+  kilocycle, with about 15% of its draws culled), and the `short_table` run
+  misses one draw a cycle at the sizes that 7 D >= 2 T gives (911 draws a
+  kilocycle at 19 draws and 64 cycles). The block's own stages add 14 cycles
+  to the count and argument reads of a descriptor entering the eight-entry
+  queue, so one draw a cycle needs 21 draws at 64 cycles and 32 at 100
+  (`doc/specification.rst`, section Short descriptors). Because every run
+  must pass first, `mutants` and `coverage` have not been judged, and
+  `gatesim` fails on these two runs too. A preview with both runs left out
+  of `design.json` reached 100% of lines and 99.65% of branches and caught
+  29 of 30 mutants and 20 of 20 in control logic; the survivor changes no
+  output (`runs/bench_656964d.rst`).
 - The `stride20` miss comes from the requirements themselves, as far as
   this design can tell: a cull is known only when its record arrives a round
   trip after the read, so reads issued for one survivor a cycle bring a
