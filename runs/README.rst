@@ -282,7 +282,7 @@ dash means that the run did not reach the stage that gives the figure.
      - 0
      - 13,591 (standard cells)
      - `signoff_lanes2.rst`
-   * - ``lanes2`` fourteenth layout: the rebuilt thirteenth's trunk pass with the two trunk repair passes and every later stage (the layout of the build)
+   * - ``lanes2`` fourteenth layout: the rebuilt thirteenth's trunk pass with the two trunk repair passes and every later stage
      - 33fad0e (RTL b523e9b)
      - GDS, whole sign-off run and own scripts; sign-off OPEN, 24 passed; open: bench, coverage, mutants, gatesim; 22.0 um of ``clk_core`` trunk off M6 and M7 beyond one gcell, against 112.8 um
      - +61.0 (sign-off)
@@ -291,4 +291,14 @@ dash means that the run did not reach the stage that gives the figure.
      - 0
      - 0
      - 13,591 (standard cells)
+     - `signoff_lanes2.rst`
+   * - ``lanes2`` fifteenth layout: RTL of the read pacing and register reset repairs, built from an empty build folder (the layout of the build)
+     - baac391 (RTL 656964d)
+     - GDS, whole sign-off run and own scripts; sign-off OPEN, 24 passed; open: bench, coverage, mutants, gatesim; 11.4 um of ``clk_core`` trunk off M6 and M7 beyond one gcell, against 22.0 um
+     - +77.6 (sign-off)
+     - 0
+     - +2.3 (sign-off, fast corner)
+     - 0
+     - 0
+     - 13,628.9 (standard cells)
      - `signoff_lanes2.rst`

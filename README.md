@@ -9,14 +9,12 @@ draw packets to the GPU front end. It is one flat ASAP7 block with 16 register
 file macros, built for 800 MHz at the slow corner under a 15-year aging
 derate.
 
-![Routed layout](runs/routed_lanes2_fourteenth.png)
+![Routed layout](runs/routed_lanes2_fifteenth.png)
 
 The block is **not signed off**. It has been laid out to GDS and a whole
-sign-off run has been made on fourteen layouts (`runs/signoff_lanes2.rst`).
-The RTL has changed since the fourteenth layout (read pacing and the register
-reset, see RTL freeze), and the RTL of commit 656964d has not been laid out
-yet, so the layout figures below are of the RTL of commit b523e9b. On the
-fourteenth layout every check of the layout passes:
+sign-off run has been made on fifteen layouts (`runs/signoff_lanes2.rst`).
+On the fifteenth, of the committed RTL and flow, every check of the layout
+passes:
 timing, transitions, clocks, DRC, LVS, IR drop, equivalence and the
 comparison of the final netlist with the RTL; the whole run ends in SIGNOFF
 OPEN with 24 checks passed and the figures recorded. The project's clock
@@ -28,13 +26,9 @@ mutants and the gate-level runs, and the project's own clock-wire check. The ope
 ## Targets and results
 
 Figures from the sign-off command come from the run named in the last column.
-`lanes2` is the fourteenth layout, of the RTL of commit b523e9b (unchanged
-since) with the flow of commit 33fad0e (`runs/signoff_lanes2.rst`, section
-Fourteenth layout: trunk repair passes). It is the thirteenth layout as `make
-signoff` rebuilt it from a clean checkout of commit 1875e89, up to and
-including the trunk pass, with the two trunk repair passes and every later
-stage run on it from the committed scripts; `make signoff` from a clean
-checkout has not been run with the repair passes. Its sign-off run is `signoff run signoff/conduit_icg.toml -j 8
+`lanes2` is the fifteenth layout, of the RTL of commit 656964d with the flow
+of commit baac391, built by `make final` from an empty build folder
+(`runs/signoff_lanes2.rst`, section Fifteenth layout). Its sign-off run is `signoff run signoff/conduit_icg.toml -j 8
 --record --out build/signoff/full` in the checkout, which wrote
 `runs/signoff.csv`; `make signoff` makes the same run without `--record`.
 Bench figures are of the RTL of commit 656964d with the testbench of the
@@ -49,20 +43,20 @@ commit that carries this README.
 | One draw a cycle at the derived sizes (19 draws at 64 cycles, 29 at 100) | 1,000 draws a kilocycle (990 judged) | 911 (miss, listed); one draw a cycle from 21 and 32 draws | bench `short_table` |
 | Writes and reset values after a register reset, `cmd_ready` low | a few cycles; reset values within 12 `clk_reg` cycles | writes beside an abandoned invalidate acknowledged in 5 cycles; `ENABLE` = 0 in the core 6 cycles after the release, ahead of a new invalidate, snapshot or error clear | bench `resets` |
 | State writes a cycle at L = 2 | L = 2 | 2.0 for runs, registers 16 apart and scattered | bench `delta_rates` |
-| Cells | about 50,000 planned | 83,148 after synthesis at L = 2 (82,898 at c252d8a) | `lanes2`, b523e9b |
-| Utilization at the floorplan | 52% | 52.4% | `make reports`, `lanes2` |
-| Outline | 1.6:1, long west to east | die 217.296 x 137.430 um, core 212.976 x 133.110 um | `lanes2`, c252d8a |
-| Setup slack, SS, OCV and aging | not negative | +61.0 ps (`func`), +664.1 ps (`shift`) | sign-off, `lanes2` |
-| Hold slack, SS, TT and FF | not negative | +13.8 ps (SS), +14.8 ps (TT), +8.7 ps (FF) | sign-off, `lanes2` |
-| Transition, signal and clock nets | 80 ps and 50 ps at every corner | no pin over at any corner (`make eco-slew` found none to fix); clock pins 23.0 ps at worst | sign-off, `lanes2` |
-| Port registers near the mean clock arrival | within 62.5 ps | 19.3 ps | sign-off, `lanes2` |
-| Macro clock lead over the earliest driving register (R8) | about 70 ps at FF, at least 49 ps | +52.4 to +79.1 ps at FF, +82.1 to +122.9 ps at SS (pass) | `make clock-report`, `lanes2` |
-| Clock trunks on M6 and M7 | M6 and M7 only | `clk_core` 22.0 um on M2 to M5 beyond pin access (fail, 25 problems; 112.8 um on the thirteenth layout) | `make reports`, `lanes2` |
-| Static IR drop | 2.5% a rail | 1.44% (10.08 mV) at worst | sign-off, `lanes2` |
+| Cells | about 50,000 planned | 83,657 after synthesis at L = 2 (83,148 on the RTL of b523e9b) | sign-off, `lanes2` |
+| Utilization at the floorplan | 52% | 52.6% | `make reports`, `lanes2` |
+| Outline | 1.6:1, long west to east; die fixed at RTL freeze | die 217.296 x 137.430 um, core 212.976 x 133.110 um | sign-off goals, `lanes2` |
+| Setup slack, SS, OCV and aging | not negative | +77.6 ps (`func`), +516.5 ps (`shift`) | sign-off, `lanes2` |
+| Hold slack, SS, TT and FF | not negative | +3.7 ps (SS), +12.9 ps (TT), +2.3 ps (FF) | sign-off, `lanes2` |
+| Transition, signal and clock nets | 80 ps and 50 ps at every corner | no pin over at any corner (`make eco-slew` sized up one buffer); clock pins 30.7 ps at worst | sign-off, `lanes2` |
+| Port registers near the mean clock arrival | within 62.5 ps | 21.1 ps | sign-off, `lanes2` |
+| Macro clock lead over the earliest driving register (R8) | about 70 ps at FF, at least 49 ps | +54.4 to +94.9 ps at FF, +87.4 to +149.7 ps at SS (pass) | `make clock-report`, `lanes2` |
+| Clock trunks on M6 and M7 | M6 and M7 only | `clk_core` 11.4 um on M2 to M5 beyond pin access (fail, 17 problems; 22.0 um on the fourteenth layout) | `make reports`, `lanes2` |
+| Static IR drop | 2.5% a rail | 1.58% (11.07 mV) at worst | sign-off, `lanes2` |
 | DRC, LVS, routing | clean | 0 DRC violations, LVS and routing pass | sign-off, `lanes2` |
-| SLVT share of cells | at most 25% | 1.8% | `make reports`, `lanes2` |
-| Power on the workload | | 132.3 mW at TT, 103 mW of it the macros' estimate | sign-off, `lanes2` |
-| RTL against the final netlist | every register proved | passes; 16 of 44,787 compare points rest on random runs | sign-off, `lanes2` |
+| SLVT share of cells | at most 25% | 1.7% | `make reports`, `lanes2` |
+| Power on the workload | | 132.1 mW at TT, most of it the macros' estimate | sign-off, `lanes2` |
+| RTL against the final netlist | every register proved | passes; 16 of 44,814 compare points rest on random runs | sign-off, `lanes2` |
 
 `FILTER_LANES` is 2. At 4 lanes the trial synthesis gave 87,253 cells and at 2
 lanes 74,250, so 2 is nearest the planned 50,000. No function was cut or
@@ -101,11 +95,11 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys with
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: unit benches, model tests, `signoff run --only lock,design,bench,mutants,coverage`, the bench logs replayed against the Python model, the flow through placement with its checks and their tests on broken copies, the reading of the router's violation reports and of the routing ECO's net list, and the trunk repair pass's pin windows and obstructions, on written cases (`make route-check-test`), and `signoff run --early` on the placed database. Its parts run four at a time (`CI_JOBS`), the benches beside the flow. It took 826 s from a clean checkout of commit fc63772 on this machine, against an aim of 20 minutes (832 s at 26d5943, 1,083 s at 73f9424 with a detailed route of another build running beside it, 946 s at dd45142, 978 s at bd783ff, 1,003 s at 765cb43, 1,636 s at 49e3959, with the parts one after another and the ORFS stage reports written at floorplan and placement); timing- and routability-driven global placement alone takes about 8 of them |
+| `make ci` | The test command, run by `.ci/run`: unit benches, model tests, `signoff run --only lock,design,bench,mutants,coverage`, the bench logs replayed against the Python model, the flow through placement with its checks and their tests on broken copies, the reading of the router's violation reports and of the routing ECO's net list, and the trunk repair pass's pin windows and obstructions, on written cases (`make route-check-test`), and `signoff run --early` on the placed database. Its parts run four at a time (`CI_JOBS`), the benches beside the flow. It took 1,101 s from a clean checkout of commit a906330 on this machine, with the global route of the layout running beside it, against an aim of 20 minutes (826 s at fc63772, 832 s at 26d5943, 1,083 s at 73f9424 with a detailed route of another build running beside it, 946 s at dd45142, 978 s at bd783ff, 1,003 s at 765cb43, 1,636 s at 49e3959, with the parts one after another and the ORFS stage reports written at floorplan and placement); timing- and routability-driven global placement alone takes about 8 of them |
 | `make place` | Synthesis, floorplan, power grid, scan swap, placement and scan stitching under `build/flow/lanes2/` |
-| `make cts grt route drt-eco eco-slew final` | The later stages: clock tree, global route with the timing and transition repair, detailed route in passes with the clock trunk guides lifted to M6 and M7 and widened past the power straps (the clock trunks alone first, under routing obstructions on M2 to M5 outside a 0.5 um window at each trunk pin, then FIXED, `flow/drt_trunks.tcl`; the trunk nets left with lower-layer wire away from their pins routed again with a window of its own for each pin, and those left in a violation once more with the first pass's windows, `flow/drt_trunks_repair.tcl`; then every other net around them, `flow/drt_route.tcl`), the routing ECO (`flow/drt_eco.tcl`: the nets of `flow/drt_eco_nets.txt`, each with the finding that names it, routed again among the routed ones), the transition fix on the routed database (`flow/eco_slew.tcl`: drivers of pins still over the limit on the extracted parasitics swapped in place to a faster threshold voltage of the same layout, or else sized up with their nets routed again among the routed ones), final report and GDS |
+| `make cts grt route drt-eco eco-slew final` | The later stages: clock tree, global route with the timing and transition repair, detailed route in passes with the clock trunk guides lifted to M6 and M7 and widened past the power straps (the clock trunks alone first, under routing obstructions on M2 to M5 outside a 0.5 um window at each trunk pin, then FIXED, `flow/drt_trunks.tcl`; the trunk nets left with lower-layer wire away from their pins routed again with a window of its own for each pin, and those left in a violation once more with the first pass's windows, `flow/drt_trunks_repair.tcl`; then every other net around them, `flow/drt_route.tcl`), the routing ECO (`flow/drt_eco.tcl`: the nets of `flow/drt_eco_nets.txt`, each with the finding that names it, routed again among the routed ones; the list names no net for the present RTL, and the fourteenth layout's list, `runs/eco/drt_eco_nets_fourteenth.txt`, runs with the flow of commit 67a9f56), the transition fix on the routed database (`flow/eco_slew.tcl`: drivers of pins still over the limit on the extracted parasitics swapped in place to a faster threshold voltage of the same layout, or else sized up with their nets routed again among the routed ones), final report and GDS |
 | `make eco` | Not part of the build: a repair on the routed database (`flow/eco.tcl`) that routes every net again; on the third layout it raised the pins over the transition limit from 13 to 25; `make eco-slew` in the build swaps cells in place where that serves, and otherwise routes only the nets of the cells that it resizes, though the router's passes then cover the whole block |
-| `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off run, the clock report, the cell, clock-wire and timing reports, the gate-level simulations and the hand-off views. From a clean checkout of commit 1875e89, before the trunk repair passes, it took 12,492 s at eight threads, with 994 s and 3,711 s for the trunk pass and the last route pass and 1,656 s for the routing ECO, and ended on the clock-wire check alone; the repair passes of commit 33fad0e took 2,781 s and 1,017 s more on its trunk pass database, and `make signoff` from a clean checkout has not been run with them. It gave the thirteenth layout's placement and trunk wires, and another route of 8,657 nets in the second pass, whose figures are within 0.7 ps of the first build's; that rebuild is the build's layout. From a clean checkout of commit 4a7f998, with the one-pass route, it rebuilt the eleventh layout exactly in 9,781 s |
+| `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off run, the clock report, the cell, clock-wire and timing reports, the gate-level simulations and the hand-off views. From an empty build folder, `make final` built the fifteenth layout in 18,555 s at eight threads (4,952 s for the last route pass, 2,434 s and 1,292 s for the trunk repair passes, 2,978 s for the transition fix, whose reroute of two nets took two router passes over the block), with CI runs beside it for part of the time; the sign-off run took 1,952 s. From a clean checkout of commit 1875e89, before the trunk repair passes, `make signoff` took 12,492 s at eight threads, with 994 s and 3,711 s for the trunk pass and the last route pass and 1,656 s for the routing ECO, and ended on the clock-wire check alone; the repair passes of commit 33fad0e took 2,781 s and 1,017 s more on its trunk pass database, and `make signoff` from a clean checkout has not been run with them. It gave the thirteenth layout's placement and trunk wires, and another route of 8,657 nets in the second pass, whose figures are within 0.7 ps of the first build's; that rebuild is the build's layout. From a clean checkout of commit 4a7f998, with the one-pass route, it rebuilt the eleventh layout exactly in 9,781 s |
 | `make clock-report`, `make reports`, `make gate-reset`, `make gate-scan`, `make handoff` | The parts of `make signoff` on their own |
 | `make clock-report-test`, `make reports-test`, `make gate-test` | The project's own scripts, each shown failing on a broken input |
 
@@ -145,7 +139,7 @@ invalidate; the constraints by mode;
 the flow to GDS; whole sign-off runs in both modes, on the last of which
 every layout, timing and equivalence check passes, the RTL comparison and
 the transition limits included; the macro clock lead of R8, which the clock
-report holds at both corners (+52.4 ps at worst at the fast corner, against
+report holds at both corners (+54.4 ps at worst at the fast corner, against
 the 49 ps needed); the gate-level reset and scan shift simulations, the SLVT,
 utilization, clock and aging timing reports, and the hand-off views.
 
@@ -159,7 +153,8 @@ Open, each in `signoff/pending` or `runs/`:
   queue, so one draw a cycle needs 21 draws at 64 cycles and 32 at 100
   (`doc/specification.rst`, section Short descriptors). Because every run
   must pass first, `mutants` and `coverage` have not been judged, and
-  `gatesim` fails on these two runs too. A preview with both runs left out
+  `gatesim` fails on these two runs too, while every other run passes on
+  both netlists from all four starts. A preview with both runs left out
   of `design.json` reached 100% of lines and 99.65% of branches and caught
   29 of 30 mutants and 20 of 20 in control logic; the survivor changes no
   output (`runs/bench_656964d.rst`).
@@ -172,26 +167,21 @@ Open, each in `signoff/pending` or `runs/`:
   28 to 30 cycles. Holding `axi_rready` low to keep the surplus in the
   fabric would, by the reckoning in `doc/specification.rst` (section Read
   pacing), still need about three survivors queued where the latency leaves
-  room for one; no such design was built.
-- Clock trunks: 22.0 um of the `clk_core` trunk is on M2 to M5 beyond one
-  gcell of a pin on the fourteenth layout (25 problems: 16.8 um one to two
-  gcells from a pin, 5.2 um two to four, none farther), against 6,911.9 um
-  on M6 and M7, and none of the `clk_reg` trunk. The route stage routes the
-  trunk nets alone first, under routing obstructions on M2 to M5 outside a
-  0.5 um window at each trunk pin (`flow/drt_trunks.tcl`); windows of
-  nearby pins join, and that pass leaves 112.8 um (130 problems, the
-  thirteenth layout). Two repair passes then route again the 96 nets with
-  lower-layer wire away from their pins, with windows cut apart so that no
-  two join, which leaves 2.5 um, and once more, with the first windows, the
-  19 of them that the cut windows left in violations, 22 of the 27 of them
-  spacing to the power straps, which takes 20.9 um back (`flow/drt_trunks_repair.tcl`).
-  What is left: 9.7 um on the outputs of 12 clock gates of the valid bits,
-  3.7 um on 4 nets of the root buffers under them and 9.5 um on three
-  leaf-level buffer nets of the register tree that drive clock gates. A
-  trial that routed those 19 nets again with cut windows reaching 0.75 um
-  in place of 0.50 um left no violation and 5.8 um on the cut pass's
-  database (`runs/trials/trunk_cut_wide.tcl`); it is not in the build,
-  since the later stages would have to run again. The router takes no layer
+  room for none; no such design was built.
+- Clock trunks: 11.4 um of the `clk_core` trunk is on M2 to M5 beyond one
+  gcell of a pin on the fifteenth layout (17 problems: 6.9 um one to two
+  gcells from a pin, 3.7 um two to four, 0.8 um in four segments more than
+  eight), against 7,012.2 um on M6 and M7, and none of the `clk_reg` trunk.
+  The route stage routes the trunk nets alone first, under routing
+  obstructions on M2 to M5 outside a 0.5 um window at each trunk pin
+  (`flow/drt_trunks.tcl`), which leaves 90.6 um. Two repair passes then
+  route again the 87 nets with lower-layer wire away from their pins, with
+  windows cut apart so that no two join, which leaves 2.8 um and 7
+  violations on 6 nets, and once more, with the first windows, those 6 nets,
+  which takes 9.7 um back (`flow/drt_trunks_repair.tcl`). A trial on the
+  fourteenth layout's cut pass database routed the nets left in violation
+  with cut windows reaching 0.75 um in place of 0.50 um and left 5.8 um
+  (`runs/trials/trunk_cut_wide.tcl`, no later stage run). The router takes no layer
   range for one net. Earlier trials: the one-pass
   route left 199 um on the eleventh layout, most of it joining two tree
   cells of one trunk net 1 to 6 gcells apart
@@ -212,23 +202,20 @@ Open, each in `signoff/pending` or `runs/`:
   ECO, failed the routing check on one corner spacing between two signal
   nets that the router had not reported; the routing ECO stage routes those
   two nets again.
-- Hold at the fast corner is met with 8.7 ps on the fourteenth layout
-  (9.2 ps on the rebuilt thirteenth, 8.5 ps as first built, 8.9 ps on the
-  eleventh), whose
-  tree and global route repairs hold a 14 ps margin (3.3 ps on the ninth
-  layout with 10 ps, 1.8 ps on the eighth), which leaves some margin for a
-  top that times this block flat. The tree stage inserted 6,000 hold
-  buffers against 3,301 on the ninth layout, and utilization rose from 63.3%
-  to 64.3%. On the ninth layout five endpoints were under 5 ps at the fast
-  corner, all scan links from QN straight to SI, with no cell to swap in
-  place; a trial that held every other net as special in the routed database
-  crashed in the router (`runs/trials/hold_special_nets.tcl`), and a stage
-  that routes the changed nets in a copy read from DEF stopped with 8
-  violations left (`runs/trials/hold_eco/`).
-- Setup at SS is +61.0 ps on the fourteenth layout (+60.8 ps on the
-  rebuilt thirteenth, +60.7 ps as first built), +57.4 ps on the
-  eleventh, +39.7 ps on the ninth,
-  +52.7 ps on the eighth, +52.2 ps on the seventh, +48.2 ps on the sixth and
-  +87.4 ps on the fifth: about 40 ps of the margin moves from one build to
-  the next, with a new tree or a new synthesis.
+- Hold at the fast corner is met with 2.3 ps on the fifteenth layout
+  (8.7 ps on the fourteenth, 8.9 ps on the eleventh), at a scan link from QN
+  straight to SI in `return_buffer`, although the tree and global route
+  repairs hold a 14 ps margin. This leaves little margin for a top that
+  times this block flat. The tree stage inserted 5,742 hold buffers. On the
+  ninth layout the endpoints under 5 ps were scan links of the same kind,
+  with no cell to swap in place; a trial that held every other net as
+  special in the routed database crashed in the router
+  (`runs/trials/hold_special_nets.tcl`), and a stage that routes the changed
+  nets in a copy read from DEF stopped with 8 violations left
+  (`runs/trials/hold_eco/`). No hold repair was tried on the fifteenth
+  layout.
+- Setup at SS is +77.6 ps on the fifteenth layout, +61.0 ps on the
+  fourteenth, +57.4 ps on the eleventh, +39.7 ps on the ninth and +87.4 ps
+  on the fifth: about 40 ps of the margin moves from one build to the next,
+  with a new tree or a new synthesis.
 - The design has one level, so flat timing across a hierarchy does not apply.
