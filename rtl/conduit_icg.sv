@@ -47,6 +47,7 @@ module conduit_icg #(
   logic [7:0] core_address_high;
   logic       invalidate_request;
   logic       invalidate_taken;
+  logic       invalidate_due;
   logic       event_invalid_descriptor;
   logic       event_read_error;
   logic [1:0] count_draws_culled;
@@ -268,7 +269,8 @@ module conduit_icg #(
     .result_header           (result_header),
     .result_slot             (result_slot),
     .taken_units             (taken_units),
-    .invalidate_request      (invalidate_request)
+    .invalidate_request      (invalidate_request),
+    .invalidate_due          (invalidate_due)
   );
 
   // Read data
@@ -332,6 +334,7 @@ module conduit_icg #(
     .draw_arguments              (draw_arguments),
     .group_credit                (group_credit),
     .invalidate_request          (invalidate_request),
+    .invalidate_due              (invalidate_due),
     .invalidate_taken            (invalidate_taken),
     .count_draws_culled          (count_draws_culled),
     .front_idle                  (front_idle),

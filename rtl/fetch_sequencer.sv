@@ -42,7 +42,8 @@ module fetch_sequencer #(
 
   input  logic [3:0]  taken_units,
 
-  input  logic        invalidate_request
+  input  logic        invalidate_request,
+  output logic        invalidate_due
 );
 
   localparam logic [1:0] KIND_COUNT = 2'd0;
@@ -147,13 +148,16 @@ module fetch_sequencer #(
   logic                  empty_descriptor;
   logic                  empty_planned;
   logic                  marker_charge;
-  logic [5:0]            marker_timer;
+  logic                  marker_charged;
+  logic [8:0]            marker_age;
+  logic [8:0]            marker_deadline;
   logic [4:0]            fabric_beats;
   logic [4:0]            fabric_after_cycle;
   logic [4:0]            commit_beats;
   logic [UNIT_WIDTH-1:0] drain_cycles;
   logic [UNIT_WIDTH-1:0] drain_after_cycle;
   logic [UNIT_WIDTH-1:0] drain_next;
+  logic [UNIT_WIDTH-1:0] drain_bound;
   logic                  drain_clear;
 
   logic                  measuring;
@@ -428,36 +432,53 @@ module fetch_sequencer #(
   // Charge the filter cycles that no burst pays for. A descriptor without
   // entries or draws still takes a cycle for its end group, which goes on the
   // burst still waiting ahead of it, so that the cycle is charged in stream
-  // order. The aligner needs a free cycle for an invalidate marker, and that
-  // charge repeats while the marker waits, in case a backlog absorbed the gap.
+  // order. An invalidate marker takes one filter cycle, charged once when it
+  // is requested, on this limiter and on the drain limiter.
   assign empty_descriptor = start_descriptor && fetch_entries == 16'd0 && fetch_draws == 16'd0;
   assign empty_planned = empty_descriptor && !(step && close_burst) && planned_valid && !commit_data;
-  assign marker_charge = invalidate_request && marker_timer == 6'd0;
+  assign marker_charge = invalidate_request && !marker_charged;
   assign rate_extra = 8'(LANES) * ({7'd0, empty_descriptor && !(step && close_burst) && !empty_planned}
                                  + {7'd0, marker_charge});
 
+  // The aligner puts the marker into a cycle with no other work. When none
+  // has come by R + 24 cycles after the request, every burst issued before
+  // the request has reached the aligner unless a backlog holds it, and the
+  // marker goes ahead of the work that waits. R covers the round trip and
+  // the block's stages to the aligner, and 24 the longest burst of 16 beats
+  // with the cycles of the hold register and the window.
+  assign marker_deadline = {1'b0, round_trip} + 9'd24;
+
   always_ff @(posedge clk) begin
     if (reset || !invalidate_request) begin
-      marker_timer <= 6'd0;
+      marker_charged <= 1'b0;
+      marker_age <= 9'd0;
+      invalidate_due <= 1'b0;
     end else begin
-      marker_timer <= marker_timer + 6'd1;
+      marker_charged <= 1'b1;
+      if (marker_age != 9'h1FF) begin
+        marker_age <= marker_age + 9'd1;
+      end
+      invalidate_due <= marker_age >= marker_deadline;
     end
   end
 
   // Hold argument bursts until the delta entries ahead of them could be
   // checked at one entry a cycle before the first record lands. The count
   // is clipped to the outstanding units, which bound the cycles of work
-  // still owed however fast the filter went.
+  // still owed however fast the filter went, and to one cycle more while a
+  // charged marker waits.
   assign drain_after_cycle = (drain_cycles != '0) ? drain_cycles - UNIT_WIDTH'(1) : '0;
+  assign drain_bound = units_outstanding + {{(UNIT_WIDTH - 1){1'b0}}, marker_charged};
 
   always_comb begin
     if (commit_data && planned_delta) begin
       drain_next = drain_after_cycle + {{(UNIT_WIDTH - 7){1'b0}}, planned_work} + {{(UNIT_WIDTH - 4){1'b0}}, planned_drain};
-    end else if (drain_after_cycle > units_outstanding) begin
-      drain_next = units_outstanding;
+    end else if (drain_after_cycle > drain_bound) begin
+      drain_next = drain_bound;
     end else begin
       drain_next = drain_after_cycle;
     end
+    drain_next = drain_next + {{(UNIT_WIDTH - 1){1'b0}}, marker_charge};
   end
 
   always_ff @(posedge clk) begin

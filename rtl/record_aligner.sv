@@ -36,6 +36,7 @@ module record_aligner #(
   input  logic                   group_credit,
 
   input  logic                   invalidate_request,
+  input  logic                   invalidate_due,
   output logic                   invalidate_taken,
   output logic [1:0]             count_draws_culled,
   output logic                   front_idle,
@@ -182,12 +183,14 @@ module record_aligner #(
   end
 
   // Credits and the invalidate marker
-  // Insert the marker only in a cycle with no delta, draw or end work in the
-  // window, so that it never delays a draw. The sequencer charges a filter
-  // cycle for it, which opens such a gap a round trip later.
+  // Insert the marker in a cycle with no delta, draw or end work in the
+  // window, so that it delays no draw. The sequencer charges a filter cycle
+  // for it, which opens such a gap a round trip later. Once the sequencer
+  // marks the marker due, a backlog has absorbed that gap and the marker goes
+  // ahead of the waiting work, which the charge has paid for.
   assign credit_ok = credits != 5'd0;
   assign group_demand = hold_valid || phase == PHASE_FINISH || delta_ready || first_ready;
-  assign insert_marker = invalidate_request && !invalidate_wait && credit_ok && !group_demand;
+  assign insert_marker = invalidate_request && !invalidate_wait && credit_ok && (!group_demand || invalidate_due);
   assign group_free = credit_ok && !insert_marker;
 
   // Split a held delta group at the first bank conflict
