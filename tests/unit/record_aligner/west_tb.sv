@@ -104,6 +104,7 @@ module west_tb #(
   logic                   group_credit;
   logic                   invalidate_request;
   logic                   invalidate_taken;
+  logic                   invalidate_due;
   logic [1:0]             count_draws_culled;
   logic                   front_idle;
 
