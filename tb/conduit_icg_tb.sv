@@ -17,6 +17,14 @@ module conduit_icg_tb;
   localparam int READ_STAGES = 16;
   localparam int DOWNSTREAM_DRAWS = 128 + 16 + 8;
 
+  // An invalidate write with cmd_ready high is acknowledged within INVALIDATE_REG_CYCLES clk_reg cycles, one
+  // read round trip and INVALIDATE_CORE_CYCLES core cycles.
+  localparam int INVALIDATE_REG_CYCLES = 6;
+  localparam int INVALIDATE_CORE_CYCLES = 32;
+  localparam int INVALIDATE_WRITE_LIMIT = 4000;
+
+  localparam real REG_PERIOD_NS = 10.0;
+
   localparam logic [15:0] IDENTITY = 16'h0000;
   localparam logic [15:0] CONTROL = 16'h0004;
   localparam logic [15:0] ADDRESS_HIGH = 16'h0008;
@@ -140,7 +148,7 @@ module conduit_icg_tb;
   // Offset clk_reg by a fraction of a core cycle so that no edges of the two clocks meet.
   initial begin
     #3.37;
-    forever #5.0 clk_reg = ~clk_reg;
+    forever #(REG_PERIOD_NS / 2.0) clk_reg = ~clk_reg;
   end
 
   always @(negedge clk_core) core_cycle++;
@@ -1210,6 +1218,184 @@ module conduit_icg_tb;
     $display("FIGURE latency_invalidate_cycles %0d", worst);
   endtask
 
+  bit ready_watched = 0;
+  int ready_low_cycles = 0;
+
+  always @(posedge clk_core) if (ready_watched && !cmd_ready) ready_low_cycles++;
+
+  // Write one invalidate and hold its wait to the bound
+  // The bound applies only with cmd_ready high throughout, so a low cycle fails the case instead of passing it.
+  task automatic timed_invalidate(string label, inout int worst);
+    int bound;
+    int waited;
+
+    bound = INVALIDATE_REG_CYCLES +
+            int'($ceil(real'(memory.latency + INVALIDATE_CORE_CYCLES) * period_ns / REG_PERIOD_NS));
+    ready_low_cycles = 0;
+    ready_watched = 1;
+    write_register(SHADOW_INVALIDATE, 32'h1, INVALIDATE_WRITE_LIMIT);
+    ready_watched = 0;
+    waited = registers.last_wait;
+    $display("invalidate wait, %s: %0d clk_reg cycles, the bound is %0d", label, waited, bound);
+    if (ready_low_cycles > 0)
+      fail($sformatf("%s: cmd_ready low for %0d cycles under the invalidate write, so its wait cannot be judged",
+                     label, ready_low_cycles));
+    if (waited > bound)
+      fail($sformatf("%s: invalidate acknowledged after %0d clk_reg cycles at a round trip of %0d, the bound is %0d",
+                     label, waited, memory.latency, bound));
+    if (waited > worst) worst = waited;
+  endtask
+
+  // Check that the filter still had work long after the request
+  function automatic void check_still_busy(string label, longint requested, int cycles);
+    longint last;
+
+    last = board.log.cycles.size() > 0 ? board.log.cycles[$] : 0;
+    if (last < requested + cycles)
+      fail($sformatf("%s: the last beat came %0d cycles after the invalidate request, fewer than %0d", label,
+                     last - requested, cycles));
+  endfunction
+
+  // Invalidate inside a long state-delta section
+  task automatic invalidate_in_section(bit one_bank, int round_trip, inout int worst);
+    string label;
+    int entries;
+    int first;
+    int index;
+    longint requested;
+
+    if (one_bank) label = $sformatf("section in one shadow bank, round trip %0d", round_trip);
+    else label = $sformatf("section of consecutive registers, round trip %0d", round_trip);
+    start_up();
+    memory.latency = round_trip;
+
+    // Write a new value at every entry
+    // Consecutive registers are checked at L a cycle, and registers 000, 080, 100 and 180 of bank 0 at one a
+    // cycle, so both sections last about 1,500 cycles.
+    entries = one_bank ? 1500 : 1500 * lanes;
+    first = $urandom % 2048;
+    for (int e = 0; e < entries; e++) begin
+      index = one_bank ? 12'h080 * (e % 4) : (first + e) % 2048;
+      stim.add_entry(index, {16'($urandom), 16'(e)});
+    end
+    offer(stim.build(address_high, 0, 0, 5));
+    wait_offers_taken();
+    wait_until_cycle(core_cycle + 300);
+    requested = core_cycle;
+    timed_invalidate(label, worst);
+    drain(label);
+    check_still_busy(label, requested, 600);
+  endtask
+
+  // Invalidate while the backlog of a long stall drains
+  task automatic invalidate_after_backpressure(int stride, inout int worst);
+    string label;
+    longint requested;
+
+    label = $sformatf("draws at stride %0d after backpressure", stride);
+    start_up();
+    memory.latency = 20;
+    sink.check_latency = 0;
+
+    // Stall the command port under one long descriptor
+    sink.mode = READY_HELD_LOW;
+    stim.add_draws(1600);
+    offer(stim.build(address_high, 1600, 1600, stride));
+    wait_offers_taken();
+    repeat (1000) @(posedge clk_core);
+    if (!cmd_valid) fail($sformatf("%s: the stream did not stall", label));
+
+    // Release the port and write the invalidate once the stream runs
+    sink.mode = READY_ALWAYS;
+    repeat (300) @(posedge clk_core);
+    requested = core_cycle;
+    timed_invalidate(label, worst);
+    drain(label);
+    check_still_busy(label, requested, 600);
+  endtask
+
+  // Add entries in one bank, or in two for a quarter of the descriptors, some to the register or the 64-bit word
+  // just written
+  // Bits 10:4 come from a small pool and the values mostly from 0 to 2, so that many writes are unchanged and
+  // the invalidate points show in the stream.
+  function automatic void add_bank_entries(int count);
+    int banks [2];
+    int bank;
+    int upper;
+    int index;
+
+    banks[0] = $urandom % 8;
+    banks[1] = ($urandom % 4 != 0) ? banks[0] : (banks[0] + 1 + $urandom % 7) % 8;
+    index = 0;
+    for (int e = 0; e < count; e++) begin
+      case (e == 0 ? 2 : $urandom % 8)
+        0: ;
+        1: index = index ^ 1;
+        default: begin
+          bank = banks[$urandom % 2];
+          upper = $urandom % 32;
+          index = (upper << 4) | (((bank - upper % 8 + 8) % 8) << 1) | ($urandom % 2);
+        end
+      endcase
+      stim.add_entry(index, ($urandom % 4 != 0) ? $urandom % 3 : $urandom);
+    end
+  endfunction
+
+  // Invalidates back to back under descriptors of 64 entries, half of them with draws
+  // The draws go to a shuffled half, because a run of descriptors without draws leaves the filter no free
+  // cycle for a marker.
+  task automatic invalidates_in_streams(int round_trip, inout int worst, inout int worst_latency);
+    string label;
+    bit with_draws [$];
+    int draws;
+    int writes;
+
+    label = $sformatf("mixed streams, round trip %0d", round_trip);
+    start_up();
+    memory.latency = round_trip;
+    sink.check_latency = 0;
+    board.clear_latency();
+    for (int d = 0; d < 16; d++) with_draws.push_back(d % 2);
+    with_draws.shuffle();
+    foreach (with_draws[d]) begin
+      add_bank_entries(64);
+      draws = with_draws[d] ? 1 + $urandom % 6 : 0;
+      stim.add_draws(draws);
+      offer(stim.build(address_high, draws, draws, 5 + $urandom % 4));
+    end
+
+    // Write until the reads stop
+    writes = 0;
+    do begin
+      timed_invalidate(label, worst);
+      writes++;
+    end while (offers.size() > 0 || memory.bursts.size() > 0 || axi_arvalid);
+    $display("%s: %0d invalidate writes", label, writes);
+    drain(label);
+    judge_latency(label);
+    if (board.latency_max > worst_latency) worst_latency = board.latency_max;
+  endtask
+
+  // Invalidate waits in long sections, after backpressure and in mixed streams
+  task automatic test_invalidate_wait();
+    int section_trips [2] = '{20, 100};
+    int stream_trips [6] = '{9, 13, 17, 21, 25, 28};
+    int worst;
+    int worst_latency;
+
+    worst = 0;
+    worst_latency = -1;
+    foreach (section_trips[t]) begin
+      invalidate_in_section(0, section_trips[t], worst);
+      invalidate_in_section(1, section_trips[t], worst);
+    end
+    invalidate_after_backpressure(5, worst);
+    invalidate_after_backpressure(8, worst);
+    foreach (stream_trips[t]) invalidates_in_streams(stream_trips[t], worst, worst_latency);
+    $display("mixed streams: worst draw latency %0d cycles", worst_latency);
+    $display("FIGURE invalidate_wait_cycles %0d", worst);
+  endtask
+
   // Descriptor ends, culls and empty descriptors at a round trip of one cycle
   task automatic test_latency_ends();
     start_up();
@@ -1776,6 +1962,7 @@ module conduit_icg_tb;
       "invalidate": begin
         test_invalidate();
         test_latency_invalidate();
+        test_invalidate_wait();
       end
       "resets": begin
         test_resets();
