@@ -11,7 +11,7 @@ part of *Conduit-ICG specification* or *Conduit-ICG integration notes*.
 Runs named below are runs of the top-level testbench, whose ``random`` run
 covers seeds 1 and 2 and the latency streams. A serious finding must stay
 covered by at least one run or by a sign-off check. The last column gives the
-bench's outcome on the RTL of commit 1a5a819 at L = 2 (on commit 656964d for
+bench's outcome on the RTL of commit 1a5a819 at L = 2 (on commit ebc6eea for
 R1 and R6), and the outcome of the layout run ``lanes2`` where a row names
 it.
 

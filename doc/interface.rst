@@ -523,11 +523,17 @@ Shadow invalidate
 
 A write of 1 to ``SHADOW_INVALIDATE`` clears every valid bit of the shadow,
 so every write checked after it is changed. The invalidate enters the filter
-between two groups of writes, in a cycle in which the filter has no other
-work, and the write is acknowledged once it has. In a stream at full rate
-the block opens such a cycle about one read round trip after the request, so
-this write can take that much longer than the others. While ``cmd_ready`` is
-low it waits. All
+between two groups of writes, and the write is acknowledged once it has. The
+block puts it into a cycle in which the filter has no other work, and in a
+stream at full rate such a cycle comes about one read round trip after the
+request. When work waits ahead of the filter (a long state-delta section, or
+a backlog left by backpressure), the invalidate goes ahead of that work at
+the latest R + 25 ``clk_core`` cycles after the request, where R is the read
+round trip that the block measures on its count reads (the fabric's latency
+after the ``AR`` handshake plus 2). With ``cmd_ready`` high from the request
+on, this write therefore takes at most T + 32 ``clk_core`` cycles longer than
+the others, where T is the fabric's latency. While ``cmd_ready`` is low it
+waits. All
 writes of descriptors accepted at the port after the acknowledge are checked
 after the invalidate. Writes whose beats have all been accepted at the command
 port before the request are checked before it. For writes in between, the

@@ -248,8 +248,8 @@ vectors are loaded through ``clock_gate`` instances, one for each 32 bits
 reset clears all valid bits in one cycle.
 
 A write of 1 to ``SHADOW_INVALIDATE`` crosses into the core and enters the
-filter as a marker in a group slot that no delta, draw or end group needs
-(see `Fetch sequencer pacing`_). The valid vectors are cleared
+filter as a marker in a group slot of its own, between two groups (see
+`Fetch sequencer pacing`_). The valid vectors are cleared
 on the marker's edge t + 2, where it enters the write stage. This is the edge
 of the last older group's bank write, and the clear overrides the valid bits
 that this write would set. The first group after the marker samples its
@@ -305,8 +305,9 @@ records) must pass the four limiters below before it is issued.
      - charge <= 1
    * - Drain (argument bursts only)
      - Delta burst: 1 cycle for each entry, plus 2 for the descriptor's last
-       delta burst
-     - 1 a cycle, and never above the outstanding units
+       delta burst. 1 for an invalidate marker.
+     - 1 a cycle, and never above the outstanding units (plus 1 while a
+       charged marker waits)
      - charge <= 1
    * - Window
      - Units of the burst
@@ -329,10 +330,22 @@ that still waits to issue when the walk reaches the descriptor, or at once
 when none waits, so that it falls in stream order. The end group of a
 descriptor with draws needs a cycle of its own only when its last records
 are culled, and each of those was charged a cycle that the filter does not
-spend. The aligner inserts an invalidate marker only in a cycle that has no
-delta, draw or end work, and the sequencer charges L when the marker is
-requested, and again every 64 cycles while it waits, to open such a cycle a
-round trip later.
+spend.
+
+An invalidate marker takes one filter cycle, which the sequencer charges
+once, when the marker is requested, as L on the rate limiter and 1 on the
+drain limiter. The aligner puts the marker into the first cycle with no
+delta, draw or end work, and in a stream at full rate the charge opens such
+a cycle a round trip later. A backlog ahead of the filter absorbs that gap,
+so R + 24 cycles after the request the sequencer marks the marker due, and
+on the next edge the aligner puts it ahead of the waiting work. By then every
+burst issued before the request has reached the aligner, unless a backlog
+holds it. R covers the round trip and the stages up to the aligner, and 24
+the longest burst of 16 beats with the cycles of the hold register and the
+window. The marker therefore delays only work issued after its charge, or
+work that a backlog already holds back. Draws behind a delta section are
+held by the drain limiter, whose clip to the outstanding units allows one
+cycle more while a charged marker waits.
 
 The fabric limiter is needed because the fabric returns one beat a cycle, so
 count and header beats also delay the data behind them. Below a stride of
@@ -933,7 +946,7 @@ Testbench results
 -----------------
 
 The top-level testbench gave the figures below at L = 2 on the RTL of commit
-656964d. The two misses are listed in ``signoff/pending``.
+ebc6eea. The two misses are listed in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -974,6 +987,19 @@ The top-level testbench gave the figures below at L = 2 on the RTL of commit
        shadow invalidates, round trips of 4 and 20 cycles
      - 16 at most
      - 14
+     - pass
+   * - ``invalidate``
+     - ``clk_reg`` cycles to acknowledge a ``SHADOW_INVALIDATE`` write with
+       ``cmd_ready`` high, inside a state-delta section, after
+       backpressure and under streams of 64-entry descriptors, round trips
+       of 9 to 100 cycles
+     - 6 + (T + 32) / 8, rounded up, with T the fabric's latency
+     - 21 at a round trip of 100 (bound 23), 11 at 20 (bound 13)
+     - pass
+   * - ``invalidate``
+     - Worst latency in cycles of those streams of 64-entry descriptors
+     - 16 at most
+     - 16
      - pass
    * - ``resets``
      - ``clk_reg`` cycles to acknowledge a write after a register reset

@@ -2,8 +2,9 @@ Conduit-ICG runs
 ================
 
 Each row is one run of the flow on the full design. The testbench's runs are
-recorded in `bench_656964d.rst` for the RTL of the read pacing and register
-reset repairs and in `bench_c252d8a.rst` for the RTL before them, and its
+recorded in `bench_ebc6eea.rst` for the RTL of the invalidate wait repair, in
+`bench_656964d.rst` for the RTL of the read pacing and register reset
+repairs and in `bench_c252d8a.rst` for the RTL before them, and its
 checks for the mutation survivors, with a preview of coverage and mutants, in
 `bench_checks.rst`. Slack is at the slow
 corner in mode ``func`` with OCV, the aging derate and uncertainty, in ps. A

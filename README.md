@@ -13,8 +13,8 @@ derate.
 
 The block is **not signed off**. It has been laid out to GDS and a whole
 sign-off run has been made on fifteen layouts (`runs/signoff_lanes2.rst`).
-On the fifteenth, of the committed RTL and flow, every check of the layout
-passes:
+On the fifteenth, of the RTL of commit 656964d and the committed flow,
+every check of the layout passes:
 timing, transitions, clocks, DRC, LVS, IR drop, equivalence and the
 comparison of the final netlist with the RTL; the whole run ends in SIGNOFF
 OPEN with 24 checks passed and the figures recorded. The project's clock
@@ -22,6 +22,9 @@ report passes too, with the macro clock lead of R8 met at both corners. What
 stays open is the bench's culled-draw rate at stride 20 and its
 short-descriptor rate at the derivation's sizes, which hold back coverage,
 mutants and the gate-level runs, and the project's own clock-wire check. The open items are listed below and in `signoff/pending`.
+The committed RTL (commit ebc6eea) puts the shadow invalidate ahead of
+waiting work, and no layout of it has been completed at this commit, so
+the layout figures below are of the RTL before that change.
 
 ## Targets and results
 
@@ -31,8 +34,8 @@ of commit baac391, built by `make final` from an empty build folder
 (`runs/signoff_lanes2.rst`, section Fifteenth layout). Its sign-off run is `signoff run signoff/conduit_icg.toml -j 8
 --record --out build/signoff/full` in the checkout, which wrote
 `runs/signoff.csv`; `make signoff` makes the same run without `--record`.
-Bench figures are of the RTL of commit 656964d with the testbench of the
-commit that carries this README.
+Bench figures are of the RTL of commit ebc6eea with the testbench of the
+commit that carries this README (`runs/bench_ebc6eea.rst`).
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
@@ -41,6 +44,7 @@ commit that carries this README.
 | Culled draws cost no cycle (stride 20 bytes) | 1,000 draws a kilocycle | 860 with about 15% culled (miss, listed) | bench `stride20` |
 | Short descriptors, 32 draws, stride 20 bytes | 950 draws a kilocycle | 969 at worst over buffer offsets and round trips of 48 to 52 cycles | bench `short` |
 | One draw a cycle at the derived sizes (19 draws at 64 cycles, 29 at 100) | 1,000 draws a kilocycle (990 judged) | 911 (miss, listed); one draw a cycle from 21 and 32 draws | bench `short_table` |
+| `SHADOW_INVALIDATE` write with `cmd_ready` high, inside a state-delta section, after backpressure and in streams | a few cycles of each clock and about one read round trip: 6 `clk_reg` cycles plus T + 32 core cycles | 21 at a round trip of 100 (bound 23), 11 at 20 (bound 13) | bench `invalidate` |
 | Writes and reset values after a register reset, `cmd_ready` low | a few cycles; reset values within 12 `clk_reg` cycles | writes beside an abandoned invalidate acknowledged in 5 cycles; `ENABLE` = 0 in the core 6 cycles after the release, ahead of a new invalidate, snapshot or error clear | bench `resets` |
 | State writes a cycle at L = 2 | L = 2 | 2.0 for runs, registers 16 apart and scattered | bench `delta_rates` |
 | Cells | about 50,000 planned | 83,657 after synthesis at L = 2 (83,148 on the RTL of b523e9b) | sign-off, `lanes2` |
@@ -75,7 +79,7 @@ at that commit is fixed from here on, and the flow keeps its core
 
 A later RTL change needs a reason from a report, a review or a failing test,
 written in its commit. The first three changes, which change no function,
-are in the sixth, seventh and eighth layouts. The last three change the
+are in the sixth, seventh and eighth layouts. The last four change the
 read pacing and the register handshake, and keep the outline:
 
 | Commit | Change | Reason |
@@ -86,6 +90,7 @@ read pacing and the register handshake, and keep the outline:
 | f49e00b | Every filter cycle charged to the rate limiter, count and header reads in idle read-port beats below a stride of 8 dwords, the invalidate marker in a free cycle; commands start beside an abandoned invalidate | failing tests: draws took 17 to 20 cycles with shadow invalidates and unpaid end groups (bench `invalidate`, `random`), 32-draw descriptors gave 914 draws a kilocycle (`short`), writes after a register reset waited for `cmd_ready` (`resets`) |
 | a7cff9c | The end group of a descriptor without entries or draws charged on the burst waiting ahead of it | failing test: random streams of small descriptors reached 17 and 18 cycles |
 | 656964d | The configuration sent after a reset ahead of a waiting invalidate, snapshot or error clear | review of the register reset: an invalidate written just after the reset held `ENABLE` = 0 back while `cmd_ready` was low |
+| ebc6eea | The invalidate marker's cycle charged once at the request, on the rate and drain limiters, and the marker put ahead of waiting work R + 24 cycles after the request | failing test: a `SHADOW_INVALIDATE` write waited for the end of a state-delta section or behind a backlog left by backpressure, 148 to 185 `clk_reg` cycles against 13 to 23 (bench `invalidate`) |
 
 ## Build and test
 
@@ -128,14 +133,16 @@ when the content of their inputs changes.
 ## Status
 
 Closed: the specification, interface, integration notes and review table;
-the reference model; the RTL of every unit, frozen, with the six later
+the reference model; the RTL of every unit, frozen, with the seven later
 changes above; the testbench (10 of its 12 runs pass, 14 of the 16 items of
 the `bench` check), with a check for each mutation survivor that a preview
 found; the latency of every draw within 16 cycles in the bench's streams with
 shadow invalidates, unpaid end groups, error beats and invalid descriptors;
 the short-descriptor rate of the `short` run over buffer offsets and round
-trips; writes and the reset values after a register reset that abandons an
-invalidate; the constraints by mode;
+trips; the wait of a shadow invalidate write with `cmd_ready` high, within
+6 `clk_reg` cycles plus T + 32 core cycles in state-delta sections, after
+backpressure and in streams; writes and the reset values after a register
+reset that abandons an invalidate; the constraints by mode;
 the flow to GDS; whole sign-off runs in both modes, on the last of which
 every layout, timing and equivalence check passes, the RTL comparison and
 the transition limits included; the macro clock lead of R8, which the clock
