@@ -123,15 +123,13 @@ it.
        on a branch of their own (``flow/macro_clock.tcl``), tapped on the
        register tree or on the clock port's own net, ahead of the tree's root
        buffer, with a repeater beside the tap for a group more than 60 um
-       away. On the final database of the fourteenth layout the macros lead
-       their earliest driver by +52.4 to +79.1 ps at the fast corner and
-       +82.1 to +122.9 ps at the slow corner, and the clock report passes at
-       both corners; sign-off hold at the fast corner passes (+8.7 ps), and
+       away. On the final database of the sixteenth layout the macros lead
+       their earliest driver by +61.0 to +77.7 ps at the fast corner and
+       +92.4 to +122.1 ps at the slow corner, and the clock report passes at
+       both corners; sign-off hold at the fast corner passes (+8.3 ps), and
        no pin is over the transition limit (``runs/signoff_lanes2.rst``,
-       Fourteenth layout: trunk repair passes; +51.9 ps on the thirteenth
-       layout as rebuilt from a clean checkout, +51.8 ps as first built,
-       +53.0 ps at worst on the eleventh layout, whose tree is the same and
-       whose routing differs). On the ninth layout, tapped on the register tree alone, the
+       Sixteenth layout; +54.4 ps on the fifteenth layout, +52.4 ps on the
+       fourteenth, +53.0 ps at worst on the eleventh). On the ninth layout, tapped on the register tree alone, the
        four ``output_fifo`` macros led by 43.0 to 46.0 ps only.
    * - R9
      - The latency table counted stages, not edges, and showed four spare
@@ -155,7 +153,8 @@ it.
      - minor
      - One clock gate for each 32 valid bits.
      - Sign-off clock transition check at every corner
-     - Passes, 23.9 ps at the worst clock pin (run ``lanes2``, eighth layout).
+     - Passes, 26.4 ps at the worst clock pin (run ``lanes2``, sixteenth
+       layout).
    * - S1
      - A write is not forwarded to the group two behind it, which reads the
        bank on the edge that writes the word and gets unknown data.

@@ -293,7 +293,7 @@ dash means that the run did not reach the stage that gives the figure.
      - 0
      - 13,591 (standard cells)
      - `signoff_lanes2.rst`
-   * - ``lanes2`` fifteenth layout: RTL of the read pacing and register reset repairs, built from an empty build folder (the layout of the build)
+   * - ``lanes2`` fifteenth layout: RTL of the read pacing and register reset repairs, built from an empty build folder
      - baac391 (RTL 656964d)
      - GDS, whole sign-off run and own scripts; sign-off OPEN, 24 passed; open: bench, coverage, mutants, gatesim; 11.4 um of ``clk_core`` trunk off M6 and M7 beyond one gcell, against 22.0 um
      - +77.6 (sign-off)
@@ -302,4 +302,14 @@ dash means that the run did not reach the stage that gives the figure.
      - 0
      - 0
      - 13,628.9 (standard cells)
+     - `signoff_lanes2.rst`
+   * - ``lanes2`` sixteenth layout: RTL of the invalidate wait repair, built from an empty build folder
+     - 99407fb (RTL ebc6eea)
+     - GDS, whole sign-off run and own scripts; sign-off FAIL, 23 passed; failed: routing (one corner spacing on M5 that the router did not report); open: bench, coverage, mutants, gatesim; 18.4 um of ``clk_core`` trunk off M6 and M7 beyond one gcell, against 11.4 um
+     - +90.2 (sign-off)
+     - 0
+     - +8.3 (sign-off, fast corner)
+     - 0
+     - 0
+     - 13,659.0 (standard cells)
      - `signoff_lanes2.rst`

@@ -108,6 +108,9 @@ Not covered
   without draws, which the shuffle gives. At a round trip of 25 only 2 of 11
   writes fail.
 - The committed bench builds the design at its default of L = 2 only. A
-  copy of the RTL with the default set to 4, not kept, ran the
-  ``invalidate`` run at L = 4 and passed with the same waits (11 at a round
-  trip of 20, 21 at 100) and draws at 16 cycles at worst in the streams.
+  copy of the RTL with the default set to 4, not kept, ran the twelve runs
+  at L = 4. The same ten pass, ``stride20`` and ``short_table`` miss with
+  860 and 911 draws a kilocycle, ``delta_rates`` gives 4,000 writes a
+  kilocycle, and the invalidate waits are those at L = 2 (11 at a round
+  trip of 20, 21 at 100) with draws at 16 cycles at worst in the streams.
+  The trace check of the ``invalidate`` log passes at L = 4.

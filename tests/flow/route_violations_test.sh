@@ -142,7 +142,7 @@ printf '%s\n' '# one net lacks its reason' 'net1  # a reason' 'net2' > "$work/ec
 printf '%s\n' 'net1  # a reason' 'net1  # the same net again' > "$work/eco_twice.txt"
 rm -f "$work/eco_missing.txt"
 
-expect_list eco_committed "$root/flow/drt_eco_nets.txt" "nets 0: "
+expect_list eco_committed "$root/flow/drt_eco_nets.txt" "nets 1: net50619"
 expect_list eco_fourteenth "$root/runs/eco/drt_eco_nets_fourteenth.txt" "nets 2: net49658 net54554"
 expect_list eco_comments "$work/eco_comments.txt" "nets 0: "
 expect_list eco_no_reason "$work/eco_no_reason.txt" "error: *line 3 *is not a net and its reason*"

@@ -9,29 +9,31 @@ draw packets to the GPU front end. It is one flat ASAP7 block with 16 register
 file macros, built for 800 MHz at the slow corner under a 15-year aging
 derate.
 
-![Routed layout](runs/routed_lanes2_fifteenth.png)
+![Routed layout](runs/routed_lanes2_sixteenth.png)
 
 The block is **not signed off**. It has been laid out to GDS and a whole
-sign-off run has been made on fifteen layouts (`runs/signoff_lanes2.rst`).
-On the fifteenth, of the RTL of commit 656964d and the committed flow,
-every check of the layout passes:
-timing, transitions, clocks, DRC, LVS, IR drop, equivalence and the
-comparison of the final netlist with the RTL; the whole run ends in SIGNOFF
-OPEN with 24 checks passed and the figures recorded. The project's clock
-report passes too, with the macro clock lead of R8 met at both corners. What
-stays open is the bench's culled-draw rate at stride 20 and its
-short-descriptor rate at the derivation's sizes, which hold back coverage,
-mutants and the gate-level runs, and the project's own clock-wire check. The open items are listed below and in `signoff/pending`.
-The committed RTL (commit ebc6eea) puts the shadow invalidate ahead of
-waiting work, and no layout of it has been completed at this commit, so
-the layout figures below are of the RTL before that change.
+sign-off run has been made on sixteen layouts (`runs/signoff_lanes2.rst`).
+The sixteenth is of the committed RTL (commit ebc6eea, which puts the
+shadow invalidate ahead of waiting work) and the flow of commit 99407fb.
+On it timing, transitions, clocks, DRC, LVS, IR drop, equivalence and the
+comparison of the final netlist with the RTL pass, and the routing check
+fails on one corner spacing on M5 between a clock trunk net and a signal
+net, which the detailed router did not report. The whole run ends in
+SIGNOFF FAIL with 23 checks passed, routing failed and the figures recorded.
+The committed flow names that signal net for the routing ECO stage
+(`flow/drt_eco_nets.txt`), and no layout with that ECO has been signed off.
+The project's clock report passes, with the macro clock lead of R8 met at
+both corners. Also open are the bench's culled-draw rate at stride 20 and
+its short-descriptor rate at the derivation's sizes, which hold back
+coverage, mutants and the gate-level runs, and the project's own clock-wire
+check. The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
 Figures from the sign-off command come from the run named in the last column.
-`lanes2` is the fifteenth layout, of the RTL of commit 656964d with the flow
-of commit baac391, built by `make final` from an empty build folder
-(`runs/signoff_lanes2.rst`, section Fifteenth layout). Its sign-off run is `signoff run signoff/conduit_icg.toml -j 8
+`lanes2` is the sixteenth layout, of the RTL of commit ebc6eea with the flow
+of commit 99407fb, built by `make final` from an empty build folder
+(`runs/signoff_lanes2.rst`, section Sixteenth layout). Its sign-off run is `signoff run signoff/conduit_icg.toml -j 8
 --record --out build/signoff/full` in the checkout, which wrote
 `runs/signoff.csv`; `make signoff` makes the same run without `--record`.
 Bench figures are of the RTL of commit ebc6eea with the testbench of the
@@ -47,20 +49,20 @@ commit that carries this README (`runs/bench_ebc6eea.rst`).
 | `SHADOW_INVALIDATE` write with `cmd_ready` high, inside a state-delta section, after backpressure and in streams | a few cycles of each clock and about one read round trip: 6 `clk_reg` cycles plus T + 32 core cycles | 21 at a round trip of 100 (bound 23), 11 at 20 (bound 13) | bench `invalidate` |
 | Writes and reset values after a register reset, `cmd_ready` low | a few cycles; reset values within 12 `clk_reg` cycles | writes beside an abandoned invalidate acknowledged in 5 cycles; `ENABLE` = 0 in the core 6 cycles after the release, ahead of a new invalidate, snapshot or error clear | bench `resets` |
 | State writes a cycle at L = 2 | L = 2 | 2.0 for runs, registers 16 apart and scattered | bench `delta_rates` |
-| Cells | about 50,000 planned | 83,657 after synthesis at L = 2 (83,148 on the RTL of b523e9b) | sign-off, `lanes2` |
+| Cells | about 50,000 planned | 83,742 after synthesis at L = 2 (83,657 on the RTL of 656964d) | sign-off, `lanes2` |
 | Utilization at the floorplan | 52% | 52.6% | `make reports`, `lanes2` |
 | Outline | 1.6:1, long west to east; die fixed at RTL freeze | die 217.296 x 137.430 um, core 212.976 x 133.110 um | sign-off goals, `lanes2` |
-| Setup slack, SS, OCV and aging | not negative | +77.6 ps (`func`), +516.5 ps (`shift`) | sign-off, `lanes2` |
-| Hold slack, SS, TT and FF | not negative | +3.7 ps (SS), +12.9 ps (TT), +2.3 ps (FF) | sign-off, `lanes2` |
-| Transition, signal and clock nets | 80 ps and 50 ps at every corner | no pin over at any corner (`make eco-slew` sized up one buffer); clock pins 30.7 ps at worst | sign-off, `lanes2` |
-| Port registers near the mean clock arrival | within 62.5 ps | 21.1 ps | sign-off, `lanes2` |
-| Macro clock lead over the earliest driving register (R8) | about 70 ps at FF, at least 49 ps | +54.4 to +94.9 ps at FF, +87.4 to +149.7 ps at SS (pass) | `make clock-report`, `lanes2` |
-| Clock trunks on M6 and M7 | M6 and M7 only | `clk_core` 11.4 um on M2 to M5 beyond pin access (fail, 17 problems; 22.0 um on the fourteenth layout) | `make reports`, `lanes2` |
-| Static IR drop | 2.5% a rail | 1.58% (11.07 mV) at worst | sign-off, `lanes2` |
-| DRC, LVS, routing | clean | 0 DRC violations, LVS and routing pass | sign-off, `lanes2` |
+| Setup slack, SS, OCV and aging | not negative | +90.2 ps (`func`), +550.2 ps (`shift`) | sign-off, `lanes2` |
+| Hold slack, SS, TT and FF | not negative | +12.4 ps (SS), +18.0 ps (TT), +8.3 ps (FF) | sign-off, `lanes2` |
+| Transition, signal and clock nets | 80 ps and 50 ps at every corner | no pin over at any corner (`make eco-slew` found nothing to change); clock pins 26.4 ps at worst | sign-off, `lanes2` |
+| Port registers near the mean clock arrival | within 62.5 ps | 20.7 ps | sign-off, `lanes2` |
+| Macro clock lead over the earliest driving register (R8) | about 70 ps at FF, at least 49 ps | +61.0 to +77.7 ps at FF, +92.4 to +122.1 ps at SS (pass) | `make clock-report`, `lanes2` |
+| Clock trunks on M6 and M7 | M6 and M7 only | `clk_core` 18.4 um on M2 to M5 beyond pin access (fail, 26 problems; 11.4 um on the fifteenth layout) | `make reports`, `lanes2` |
+| Static IR drop | 2.5% a rail | 1.56% (10.94 mV) at worst | sign-off, `lanes2` |
+| DRC, LVS, routing | clean | 0 DRC violations, LVS passes; routing fails on one corner spacing on M5 between `clknet_6_13_0_clk_core_regs` and `net50619` (fail, listed) | sign-off, `lanes2` |
 | SLVT share of cells | at most 25% | 1.7% | `make reports`, `lanes2` |
-| Power on the workload | | 132.1 mW at TT, most of it the macros' estimate | sign-off, `lanes2` |
-| RTL against the final netlist | every register proved | passes; 16 of 44,814 compare points rest on random runs | sign-off, `lanes2` |
+| Power on the workload | | 132.2 mW at TT, most of it the macros' estimate | sign-off, `lanes2` |
+| RTL against the final netlist | every register proved | passes; 16 of 44,829 compare points rest on random runs | sign-off, `lanes2` |
 
 `FILTER_LANES` is 2. At 4 lanes the trial synthesis gave 87,253 cells and at 2
 lanes 74,250, so 2 is nearest the planned 50,000. No function was cut or
@@ -102,9 +104,9 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys with
 |---|---|
 | `make ci` | The test command, run by `.ci/run`: unit benches, model tests, `signoff run --only lock,design,bench,mutants,coverage`, the bench logs replayed against the Python model, the flow through placement with its checks and their tests on broken copies, the reading of the router's violation reports and of the routing ECO's net list, and the trunk repair pass's pin windows and obstructions, on written cases (`make route-check-test`), and `signoff run --early` on the placed database. Its parts run four at a time (`CI_JOBS`), the benches beside the flow. It took 1,090 s from a clean checkout of commit 14bac4d on this machine, against an aim of 20 minutes (1,101 s at a906330 with the global route of the layout running beside it, 826 s at fc63772 with the bench's runs before the latency, short-descriptor and register reset checks, 832 s at 26d5943, 1,083 s at 73f9424 with a detailed route of another build running beside it, 946 s at dd45142, 978 s at bd783ff, 1,003 s at 765cb43, 1,636 s at 49e3959, with the parts one after another and the ORFS stage reports written at floorplan and placement); timing- and routability-driven global placement alone takes about 8 of them |
 | `make place` | Synthesis, floorplan, power grid, scan swap, placement and scan stitching under `build/flow/lanes2/` |
-| `make cts grt route drt-eco eco-slew final` | The later stages: clock tree, global route with the timing and transition repair, detailed route in passes with the clock trunk guides lifted to M6 and M7 and widened past the power straps (the clock trunks alone first, under routing obstructions on M2 to M5 outside a 0.5 um window at each trunk pin, then FIXED, `flow/drt_trunks.tcl`; the trunk nets left with lower-layer wire away from their pins routed again with a window of its own for each pin, and those left in a violation once more with the first pass's windows, `flow/drt_trunks_repair.tcl`; then every other net around them, `flow/drt_route.tcl`), the routing ECO (`flow/drt_eco.tcl`: the nets of `flow/drt_eco_nets.txt`, each with the finding that names it, routed again among the routed ones; the list names no net for the present RTL, and the fourteenth layout's list, `runs/eco/drt_eco_nets_fourteenth.txt`, runs with the flow of commit 67a9f56), the transition fix on the routed database (`flow/eco_slew.tcl`: drivers of pins still over the limit on the extracted parasitics swapped in place to a faster threshold voltage of the same layout, or else sized up with their nets routed again among the routed ones), final report and GDS |
+| `make cts grt route drt-eco eco-slew final` | The later stages: clock tree, global route with the timing and transition repair, detailed route in passes with the clock trunk guides lifted to M6 and M7 and widened past the power straps (the clock trunks alone first, under routing obstructions on M2 to M5 outside a 0.5 um window at each trunk pin, then FIXED, `flow/drt_trunks.tcl`; the trunk nets left with lower-layer wire away from their pins routed again with a window of its own for each pin, and those left in a violation once more with the first pass's windows, `flow/drt_trunks_repair.tcl`; then every other net around them, `flow/drt_route.tcl`), the routing ECO (`flow/drt_eco.tcl`: the nets of `flow/drt_eco_nets.txt`, each with the finding that names it, routed again among the routed ones; the list names `net50619` of the sixteenth layout's corner spacing, which the sixteenth layout was built without, and the fourteenth layout's list, `runs/eco/drt_eco_nets_fourteenth.txt`, runs with the flow of commit 67a9f56), the transition fix on the routed database (`flow/eco_slew.tcl`: drivers of pins still over the limit on the extracted parasitics swapped in place to a faster threshold voltage of the same layout, or else sized up with their nets routed again among the routed ones), final report and GDS |
 | `make eco` | Not part of the build: a repair on the routed database (`flow/eco.tcl`) that routes every net again; on the third layout it raised the pins over the transition limit from 13 to 25; `make eco-slew` in the build swaps cells in place where that serves, and otherwise routes only the nets of the cells that it resizes, though the router's passes then cover the whole block |
-| `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off run, the clock report, the cell, clock-wire and timing reports, the gate-level simulations and the hand-off views. From an empty build folder, `make final` built the fifteenth layout in 18,555 s at eight threads (4,952 s for the last route pass, 2,434 s and 1,292 s for the trunk repair passes, 2,978 s for the transition fix, whose reroute of two nets took two router passes over the block), with CI runs beside it for part of the time; the sign-off run took 1,952 s. From a clean checkout of commit 1875e89, before the trunk repair passes, `make signoff` took 12,492 s at eight threads, with 994 s and 3,711 s for the trunk pass and the last route pass and 1,656 s for the routing ECO, and ended on the clock-wire check alone; the repair passes of commit 33fad0e took 2,781 s and 1,017 s more on its trunk pass database, and `make signoff` from a clean checkout has not been run with them. It gave the thirteenth layout's placement and trunk wires, and another route of 8,657 nets in the second pass, whose figures are within 0.7 ps of the first build's; that rebuild is the build's layout. From a clean checkout of commit 4a7f998, with the one-pass route, it rebuilt the eleventh layout exactly in 9,781 s |
+| `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off run, the clock report, the cell, clock-wire and timing reports, the gate-level simulations and the hand-off views. From an empty build folder, `make final` built the sixteenth layout in 18,030 s at eight threads (5,388 s for the last route pass, 3,041 s and 1,640 s for the trunk repair passes, 489 s for the transition fix, which changed nothing), with a CI run beside it for part of the time; the sign-off run took 2,202 s, with the project's own scripts beside it. The fifteenth layout took 18,555 s, 2,978 s of them in a transition fix whose reroute of two nets took two router passes over the block. From a clean checkout of commit 1875e89, before the trunk repair passes, `make signoff` took 12,492 s at eight threads, with 994 s and 3,711 s for the trunk pass and the last route pass and 1,656 s for the routing ECO, and ended on the clock-wire check alone; the repair passes of commit 33fad0e took 2,781 s and 1,017 s more on its trunk pass database, and `make signoff` from a clean checkout has not been run with them. It gave the thirteenth layout's placement and trunk wires, and another route of 8,657 nets in the second pass, whose figures are within 0.7 ps of the first build's; that rebuild is the build's layout. From a clean checkout of commit 4a7f998, with the one-pass route, it rebuilt the eleventh layout exactly in 9,781 s |
 | `make clock-report`, `make reports`, `make gate-reset`, `make gate-scan`, `make handoff` | The parts of `make signoff` on their own |
 | `make clock-report-test`, `make reports-test`, `make gate-test` | The project's own scripts, each shown failing on a broken input |
 
@@ -144,9 +146,10 @@ trips; the wait of a shadow invalidate write with `cmd_ready` high, within
 backpressure and in streams; writes and the reset values after a register
 reset that abandons an invalidate; the constraints by mode;
 the flow to GDS; whole sign-off runs in both modes, on the last of which
-every layout, timing and equivalence check passes, the RTL comparison and
-the transition limits included; the macro clock lead of R8, which the clock
-report holds at both corners (+54.4 ps at worst at the fast corner, against
+every timing and equivalence check and every layout check but routing
+passes, the RTL comparison and the transition limits included; the macro
+clock lead of R8, which the clock report holds at both corners (+61.0 ps at
+worst at the fast corner, against
 the 49 ps needed); the gate-level reset and scan shift simulations, the SLVT,
 utilization, clock and aging timing reports, and the hand-off views.
 
@@ -175,17 +178,26 @@ Open, each in `signoff/pending` or `runs/`:
   fabric would, by the reckoning in `doc/specification.rst` (section Read
   pacing), still need about three survivors queued where the latency leaves
   room for none; no such design was built.
-- Clock trunks: 11.4 um of the `clk_core` trunk is on M2 to M5 beyond one
-  gcell of a pin on the fifteenth layout (17 problems: 6.9 um one to two
-  gcells from a pin, 3.7 um two to four, 0.8 um in four segments more than
-  eight), against 7,012.2 um on M6 and M7, and none of the `clk_reg` trunk.
-  The route stage routes the trunk nets alone first, under routing
-  obstructions on M2 to M5 outside a 0.5 um window at each trunk pin
-  (`flow/drt_trunks.tcl`), which leaves 90.6 um. Two repair passes then
-  route again the 87 nets with lower-layer wire away from their pins, with
-  windows cut apart so that no two join, which leaves 2.8 um and 7
-  violations on 6 nets, and once more, with the first windows, those 6 nets,
-  which takes 9.7 um back (`flow/drt_trunks_repair.tcl`). A trial on the
+- Routing: the sixteenth layout fails the routing check on one corner
+  spacing on M5 between the FIXED clock trunk net
+  `clknet_6_13_0_clk_core_regs` and the signal net `net50619` at (67.620,
+  57.282) um, which the detailed router did not report at the end of its
+  last pass. `flow/drt_eco_nets.txt` now names `net50619`, so that the
+  routing ECO stage routes it again among the routed nets (the same repair
+  as on the twelfth layout). The sixteenth layout was built and signed off
+  without that entry, and no layout with it has been signed off.
+- Clock trunks: 18.4 um of the `clk_core` trunk is on M2 to M5 beyond one
+  gcell of a pin on the sixteenth layout (26 problems: 7.5 um one to two
+  gcells from a pin, 7.7 um two to four, 3.2 um four to eight, none
+  farther), against 7,102.2 um on M6 and M7, and none of the `clk_reg`
+  trunk. The fifteenth layout had 11.4 um. The route stage routes the trunk
+  nets alone first, under routing obstructions on M2 to M5 outside a 0.5 um
+  window at each trunk pin (`flow/drt_trunks.tcl`), which leaves 108.5 um.
+  Two repair passes then route again the 99 nets with lower-layer wire away
+  from their pins, with windows cut apart so that no two join, which leaves
+  1.8 um and 18 violations on 12 nets, and once more, with the first
+  windows, those 12 nets, which takes 16.9 um back
+  (`flow/drt_trunks_repair.tcl`). A trial on the
   fourteenth layout's cut pass database routed the nets left in violation
   with cut windows reaching 0.75 um in place of 0.50 um and left 5.8 um
   (`runs/trials/trunk_cut_wide.tcl`, no later stage run). The router takes no layer
@@ -209,20 +221,21 @@ Open, each in `signoff/pending` or `runs/`:
   ECO, failed the routing check on one corner spacing between two signal
   nets that the router had not reported; the routing ECO stage routes those
   two nets again.
-- Hold at the fast corner is met with 2.3 ps on the fifteenth layout
-  (8.7 ps on the fourteenth, 8.9 ps on the eleventh), at a scan link from QN
-  straight to SI in `return_buffer`, although the tree and global route
-  repairs hold a 14 ps margin. This leaves little margin for a top that
-  times this block flat. The tree stage inserted 5,742 hold buffers. On the
+- Hold at the fast corner is met with 8.3 ps on the sixteenth layout, from
+  `delta_address[4]` to `delta_address[99]` in `descriptor_queue` (2.3 ps
+  on the fifteenth, at a scan link from QN straight to SI in
+  `return_buffer`, 8.7 ps on the fourteenth), although the tree and global
+  route repairs hold a 14 ps margin. This leaves little margin for a top
+  that times this block flat. The tree stage inserted 6,090 hold buffers. On the
   ninth layout the endpoints under 5 ps were scan links of the same kind,
   with no cell to swap in place; a trial that held every other net as
   special in the routed database crashed in the router
   (`runs/trials/hold_special_nets.tcl`), and a stage that routes the changed
   nets in a copy read from DEF stopped with 8 violations left
   (`runs/trials/hold_eco/`). No hold repair was tried on the fifteenth
-  layout.
-- Setup at SS is +77.6 ps on the fifteenth layout, +61.0 ps on the
-  fourteenth, +57.4 ps on the eleventh, +39.7 ps on the ninth and +87.4 ps
+  or sixteenth layout.
+- Setup at SS is +90.2 ps on the sixteenth layout, +77.6 ps on the
+  fifteenth, +61.0 ps on the fourteenth, +57.4 ps on the eleventh, +39.7 ps on the ninth and +87.4 ps
   on the fifth: about 40 ps of the margin moves from one build to the next,
   with a new tree or a new synthesis.
 - The design has one level, so flat timing across a hierarchy does not apply.
