@@ -313,3 +313,13 @@ dash means that the run did not reach the stage that gives the figure.
      - 0
      - 13,659.0 (standard cells)
      - `signoff_lanes2.rst`
+   * - ``lanes2`` sixteenth layout with the routing ECO of ``net50619`` (the layout of the build)
+     - 4da7d3a (RTL ebc6eea)
+     - GDS, whole sign-off run, clock report and reports; sign-off FAIL, 23 passed; routing has no violation and fails only on its stale pending row, since removed; open: bench, coverage, mutants, gatesim
+     - +90.2 (sign-off)
+     - 0
+     - +8.3 (sign-off, fast corner)
+     - 0
+     - 0
+     - 13,659.0 (standard cells)
+     - `signoff_lanes2.rst`
