@@ -21,8 +21,9 @@ LVS, IR drop, equivalence and the comparison of the final netlist with the
 RTL pass, and the routing check finds no violation. That whole run ends in
 SIGNOFF FAIL with 23 checks passed, because its routing check also fails on
 the pending row of the corner spacing, under which nothing failed any more;
-the row is removed from `signoff/pending` since, and no whole sign-off run
-has been made without it. The project's clock
+the row is removed from `signoff/pending` since, the routing check alone
+(`--only routing`) then passes, and no whole sign-off run has been made
+without the row. The project's clock
 report passes, with the macro clock lead of R8 met at
 both corners. Also open are the bench's culled-draw rate at stride 20 and
 its short-descriptor rate at the derivation's sizes, which hold back
