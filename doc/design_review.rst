@@ -153,8 +153,10 @@ it.
      - minor
      - One clock gate for each 32 valid bits.
      - Sign-off clock transition check at every corner
-     - Passes, 26.4 ps at the worst clock pin (run ``lanes2``, sixteenth
-       layout).
+     - The register clock pins behind the gates pass, 26.4 ps at worst (run
+       ``lanes2``, sixteenth layout). Higher in the same tree, 28 clock
+       buffer inputs of the sixteenth layout are over the 50 ps limit at SS,
+       which the sign-off run does not report (README, known issues).
    * - S1
      - A write is not forwarded to the group two behind it, which reads the
        bank on the edge that writes the word and gets unknown data.

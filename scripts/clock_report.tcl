@@ -11,7 +11,8 @@
 #   CLOCK_LEAD_MIN optional least macro lead in ps at this corner; a macro below it fails the report
 # Arrivals are those of each register's active clock edge, midway between early and late, as the port
 # budgets count them. The report fails (exit 1) when the tree is not built, when no register or macro
-# clock pin is found, or when a macro leads less than CLOCK_LEAD_MIN.
+# clock pin is found, when a macro leads less than CLOCK_LEAD_MIN, or when a pin on a clock path is
+# over the constraints' clock-path transition limit (scripts/clock_slew.tcl).
 
 set corner $::env(CLOCK_CORNER)
 set mode func
@@ -29,7 +30,8 @@ if {[info exists ::env(CLOCK_RC)] && $::env(CLOCK_RC) ne ""} {
 set ::env(SIGNOFF_ROLE) $corner
 set ::clock_tree_built 1
 set constraints [file join [file dirname [info script]] .. constraints]
-read_sdc [file join $constraints conduit_icg_$mode.sdc]
+source [file join [file dirname [info script]] clock_slew.tcl]
+::conduit_read_sdc [file join $constraints conduit_icg_$mode.sdc]
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   read_spef $::env(CLOCK_SPEF)
 } else {
@@ -230,6 +232,23 @@ foreach clock {clk_core clk_reg} {
     }
   }
   say [format "  %s: %d registers, furthest %+.1f ps (%s)" $clock $count $worst $worst_name]
+}
+
+# Clock path transitions against the constraints' clock-path limit (scripts/clock_slew.tcl)
+say ""
+set clock_slews [::conduit_clock_path_slews]
+set clock_over {}
+foreach row $clock_slews {
+  if {[lindex $row 1] > $::conduit_clock_path_limit} { lappend clock_over $row }
+}
+say [format "Clock path transitions: %d pins, limit %.1f ps, %d over, worst:" [llength $clock_slews] \
+  $::conduit_clock_path_limit [llength $clock_over]]
+foreach row [lrange $clock_slews 0 4] {
+  say [format "  %-44s %6.1f ps" {*}$row]
+}
+if {[llength $clock_over]} {
+  lappend failures [format "%d clock path pins over the clock-path transition limit of %.1f ps, worst %s %.1f ps" \
+    [llength $clock_over] $::conduit_clock_path_limit {*}[lindex $clock_over 0]]
 }
 
 # Hold and setup at a glance

@@ -37,6 +37,9 @@ echo "source $PLATFORM_DIR/setRC.tcl" > "$work/rc.tcl"
 echo "test: running the clock report on broken cases"
 run_case unclocked "FAIL: u_output_fifo.g_of_ram\[2\].u_ram.u_macro/rclk has no clk_core arrival" CLOCK_ODB="$work/unclocked.odb"
 run_case lead "leads its earliest driver by" CLOCK_ODB="$tree" CLOCK_LEAD_MIN=1000
+# The platform's clock wire estimate (51 ohm/um) on the tree database puts the clock port's net and
+# the leaf buffer inputs of long trunk nets well over the 50 ps clock-path limit
+run_case clock_slew "clock path pins over the clock-path transition limit of 50.0 ps" CLOCK_ODB="$tree"
 
 if [ $failed -ne 0 ]; then
   echo "test: clock report test FAILED"

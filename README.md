@@ -14,17 +14,23 @@ derate.
 The block is **not signed off**. It has been laid out to GDS and a whole
 sign-off run has been made on sixteen layouts (`runs/signoff_lanes2.rst`).
 The sixteenth is of the committed RTL (commit ebc6eea, which puts the
-shadow invalidate ahead of waiting work) and the committed flow, whose
-routing ECO stage routes again the one signal net of a corner spacing that
-the detailed router did not report. On it timing, transitions, clocks, DRC,
-LVS, IR drop, equivalence and the comparison of the final netlist with the
-RTL pass, and the routing check finds no violation. That whole run ends in
+shadow invalidate ahead of waiting work) and of the flow of commit 5ce373d,
+whose routing ECO stage routes again the one signal net of a corner spacing
+that the detailed router did not report. On it the sign-off run's timing,
+transition, clock, DRC, LVS, IR drop and equivalence checks and the
+comparison of the final netlist with the RTL pass, and the routing check
+finds no violation. Its clock tree misses the constraints' 50 ps transition
+limit on clock paths, which the sign-off run does not report: 28 clock
+buffer inputs are over it at SS and 12 at TT and at FF (known issues,
+below). The committed flow adds a clock transition fix on the routed
+database (`make eco-clock`), which has not yet run on a routed database, so
+no layout of the committed flow has been built. That whole run ends in
 SIGNOFF FAIL with 23 checks passed, because its routing check also fails on
 the pending row of the corner spacing, under which nothing failed any more;
 the row is removed from `signoff/pending` since, the routing check alone
 (`--only routing`) then passes, and no whole sign-off run has been made
-without the row. The project's clock
-report passes, with the macro clock lead of R8 met at
+without the row. The project's clock report, as it stood before its clock
+path transition check, passed on it, with the macro clock lead of R8 met at
 both corners. Also open are the bench's culled-draw rate at stride 20 and
 its short-descriptor rate at the derivation's sizes, which hold back
 coverage, mutants and the gate-level runs, and the project's own clock-wire
@@ -58,7 +64,8 @@ commit that carries this README (`runs/bench_ebc6eea.rst`).
 | Outline | 1.6:1, long west to east; die fixed at RTL freeze | die 217.296 x 137.430 um, core 212.976 x 133.110 um | sign-off goals, `lanes2` |
 | Setup slack, SS, OCV and aging | not negative | +90.2 ps (`func`), +550.2 ps (`shift`) | sign-off, `lanes2` |
 | Hold slack, SS, TT and FF | not negative | +12.4 ps (SS), +18.0 ps (TT), +8.3 ps (FF) | sign-off, `lanes2` |
-| Transition, signal and clock nets | 80 ps and 50 ps at every corner | no pin over at any corner (`make eco-slew` found nothing to change); clock pins 26.4 ps at worst | sign-off, `lanes2` |
+| Transition, signal nets | 80 ps at every corner | no pin over at any corner (`make eco-slew` found nothing to change) | sign-off, `lanes2` |
+| Transition, clock paths | 50 ps at every corner | register clock pins 26.4 ps at worst; 28 clock buffer inputs over the limit at SS, worst `clkbuf_leaf_185_clk_core_regs/A` 61.6 ps, 12 at TT (56.9 ps) and 12 at FF (57.8 ps) (miss, listed) | register pins: sign-off, `lanes2`; buffer inputs: a check of the sixteenth layout against the constraints' clock-path limit, not one of the project's runs |
 | Port registers near the mean clock arrival | within 62.5 ps | 20.7 ps | sign-off, `lanes2` |
 | Macro clock lead over the earliest driving register (R8) | about 70 ps at FF, at least 49 ps | +61.0 to +77.7 ps at FF, +92.4 to +122.1 ps at SS (pass) | `make clock-report`, `lanes2` |
 | Clock trunks on M6 and M7 | M6 and M7 only | `clk_core` 18.4 um on M2 to M5 beyond pin access (fail, 26 problems; 11.4 um on the fifteenth layout) | `make reports`, `lanes2` |
@@ -108,7 +115,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys with
 |---|---|
 | `make ci` | The test command, run by `.ci/run`: unit benches, model tests, `signoff run --only lock,design,bench,mutants,coverage`, the bench logs replayed against the Python model, the flow through placement with its checks and their tests on broken copies, the reading of the router's violation reports and of the routing ECO's net list, and the trunk repair pass's pin windows and obstructions, on written cases (`make route-check-test`), and `signoff run --early` on the placed database. Its parts run four at a time (`CI_JOBS`), the benches beside the flow. It took 1,090 s from a clean checkout of commit 14bac4d on this machine, against an aim of 20 minutes (1,101 s at a906330 with the global route of the layout running beside it, 826 s at fc63772 with the bench's runs before the latency, short-descriptor and register reset checks, 832 s at 26d5943, 1,083 s at 73f9424 with a detailed route of another build running beside it, 946 s at dd45142, 978 s at bd783ff, 1,003 s at 765cb43, 1,636 s at 49e3959, with the parts one after another and the ORFS stage reports written at floorplan and placement); timing- and routability-driven global placement alone takes about 8 of them |
 | `make place` | Synthesis, floorplan, power grid, scan swap, placement and scan stitching under `build/flow/lanes2/` |
-| `make cts grt route drt-eco eco-slew final` | The later stages: clock tree, global route with the timing and transition repair, detailed route in passes with the clock trunk guides lifted to M6 and M7 and widened past the power straps (the clock trunks alone first, under routing obstructions on M2 to M5 outside a 0.5 um window at each trunk pin, then FIXED, `flow/drt_trunks.tcl`; the trunk nets left with lower-layer wire away from their pins routed again with a window of its own for each pin, and those left in a violation once more with the first pass's windows, `flow/drt_trunks_repair.tcl`; then every other net around them, `flow/drt_route.tcl`), the routing ECO (`flow/drt_eco.tcl`: the nets of `flow/drt_eco_nets.txt`, each with the finding that names it, routed again among the routed ones; the list names `net50619` of the sixteenth layout's corner spacing, and the fourteenth layout's list, `runs/eco/drt_eco_nets_fourteenth.txt`, runs with the flow of commit 67a9f56), the transition fix on the routed database (`flow/eco_slew.tcl`: drivers of pins still over the limit on the extracted parasitics swapped in place to a faster threshold voltage of the same layout, or else sized up with their nets routed again among the routed ones), final report and GDS |
+| `make cts grt route drt-eco eco-clock eco-slew final` | The later stages: clock tree, global route with the timing and transition repair, detailed route in passes with the clock trunk guides lifted to M6 and M7 and widened past the power straps (the clock trunks alone first, under routing obstructions on M2 to M5 outside a 0.5 um window at each trunk pin, then FIXED, `flow/drt_trunks.tcl`; the trunk nets left with lower-layer wire away from their pins routed again with a window of its own for each pin, and those left in a violation once more with the first pass's windows, `flow/drt_trunks_repair.tcl`; then every other net around them, `flow/drt_route.tcl`), the routing ECO (`flow/drt_eco.tcl`: the nets of `flow/drt_eco_nets.txt`, each with the finding that names it, routed again among the routed ones; the list names `net50619` of the sixteenth layout's corner spacing, and the fourteenth layout's list, `runs/eco/drt_eco_nets_fourteenth.txt`, runs with the flow of commit 67a9f56), the clock transition fix on the routed database (`flow/eco_clock.tcl`: each clock net with a pin over 85% of the 50 ps clock-path limit on the extracted parasitics shared between its driver and copies of it at the centres of its far sinks, or its driver swapped in place to SLVT where the driver's own output gives most of the slew, the changed clock nets routed again among the routed ones, and every clock path pin checked against the limit; not yet run on a routed database), the transition fix on the routed database (`flow/eco_slew.tcl`: drivers of pins still over the limit on the extracted parasitics swapped in place to a faster threshold voltage of the same layout, or else sized up with their nets routed again among the routed ones), final report and GDS |
 | `make eco` | Not part of the build: a repair on the routed database (`flow/eco.tcl`) that routes every net again; on the third layout it raised the pins over the transition limit from 13 to 25; `make eco-slew` in the build swaps cells in place where that serves, and otherwise routes only the nets of the cells that it resizes, though the router's passes then cover the whole block |
 | `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off run, the clock report, the cell, clock-wire and timing reports, the gate-level simulations and the hand-off views. From an empty build folder, `make final` built the sixteenth layout in 18,030 s at eight threads (5,388 s for the last route pass, 3,041 s and 1,640 s for the trunk repair passes, 489 s for the transition fix, which changed nothing), with a CI run beside it for part of the time; the sign-off run took 2,202 s, with the project's own scripts beside it. The routing ECO of `net50619` and the later stages then took 2,450 s, and the second sign-off run 1,764 s. The fifteenth layout took 18,555 s, 2,978 s of them in a transition fix whose reroute of two nets took two router passes over the block. From a clean checkout of commit 1875e89, before the trunk repair passes, `make signoff` took 12,492 s at eight threads, with 994 s and 3,711 s for the trunk pass and the last route pass and 1,656 s for the routing ECO, and ended on the clock-wire check alone; the repair passes of commit 33fad0e took 2,781 s and 1,017 s more on its trunk pass database, and `make signoff` from a clean checkout has not been run with them. It gave the thirteenth layout's placement and trunk wires, and another route of 8,657 nets in the second pass, whose figures are within 0.7 ps of the first build's; that rebuild is the build's layout. From a clean checkout of commit 4a7f998, with the one-pass route, it rebuilt the eleventh layout exactly in 9,781 s |
 | `make clock-report`, `make reports`, `make gate-reset`, `make gate-scan`, `make handoff` | The parts of `make signoff` on their own |
@@ -151,13 +158,39 @@ backpressure and in streams; writes and the reset values after a register
 reset that abandons an invalidate; the constraints by mode;
 the flow to GDS; whole sign-off runs in both modes, on the last of which
 every layout, timing and equivalence check passes, the RTL comparison and
-the transition limits included; the macro
+the signal transition limit included; the macro
 clock lead of R8, which the clock report holds at both corners (+61.0 ps at
 worst at the fast corner, against
 the 49 ps needed); the gate-level reset and scan shift simulations, the SLVT,
 utilization, clock and aging timing reports, and the hand-off views.
 
-Open, each in `signoff/pending` or `runs/`:
+Open, each in `signoff/pending` or `runs/`, and the known issues:
+
+- Known issues, clock path transitions of the sixteenth layout against the
+  constraints' 50 ps limit on clock paths (`set_max_transition -clock_path`),
+  which the sign-off run does not report:
+  `conduit_icg:electrical:slew/func/SS` (28 pins over, worst
+  `clkbuf_leaf_185_clk_core_regs/A` 61.6 ps and
+  `clkbuf_leaf_186_clk_core_regs/A` 61.3 ps),
+  `conduit_icg:electrical:slew/func/TT` (12 pins, 56.9 ps),
+  `conduit_icg:electrical:slew/func/FF` (12 pins, 57.8 ps) and
+  `conduit_icg:electrical:slew/shift/SS` (28 pins, 61.6 ps), all 28 over the
+  clock-path limit alone; two more items of `conduit_icg:electrical` fail
+  with them, not named in the list of these figures. The figures come from a
+  check of the sixteenth layout against the constraints, not from one of the
+  project's runs. OpenSTA's transition check held the clock tree's pins to
+  the design's 80 ps, not to the clock-path limit, on the clock tree database
+  of the same inputs (`scripts/clock_slew.tcl`), so the flow's transition
+  repairs never saw the limit. The worst net, `clknet_6_23_0_clk_core_regs`,
+  has one BUFx24 driving fifteen BUFx24 over 37 um. The project's clock
+  report now checks every clock path pin against the limit and fails on a pin
+  over it (`make clock-report`, seen failing in `make clock-report-test`),
+  and the clock transition fix (`flow/eco_clock.tcl`, `make eco-clock`)
+  shares such nets between their drivers and copies of them on the routed
+  database; it has been tried only up to the detailed route on the global
+  route database, with global route parasitics in place of the extracted
+  ones (`runs/signoff_lanes2.rst`, section Clock path transitions), and a
+  layout with it has not been built or signed off.
 
 - The `stride20` run misses the culled-draw rate (860 against 1,000 draws a
   kilocycle, with about 15% of its draws culled), and the `short_table` run
