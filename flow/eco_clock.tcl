@@ -3,11 +3,9 @@
 # The constraints hold clock paths to 50 ps of transition (set_max_transition -clock_path), and
 # OpenSTA's transition check applies only the design's 80 ps to the clock tree's pins of this
 # design (scripts/clock_slew.tcl), so neither the tree builder, nor the transition repair of the
-# global route stage, nor the transition fix of flow/eco_slew.tcl kept the clock tree within it.
-# In the sixteenth layout, 28 clock pins were over it at SS, the worst the inputs of leaf buffers
-# on clknet_6_23_0_clk_core_regs (61.6 ps), a net on which one BUFx24 drives fifteen BUFx24 over
-# 37 um. The slew there is mostly the net's own wire and load: it was 57.8 ps at FF, where the
-# driver is fastest, so a stronger driver alone does not bring it within the limit.
+# global route stage, nor the transition fix of flow/eco_slew.tcl keeps the clock tree within it.
+# Where one buffer drives many leaf buffers over tens of um, most of the slew at the far pins is the
+# net's own wire and load, which a stronger driver does not remove.
 #
 # This stage shares each such net between its driver and copies of the driver, as the global
 # route stage already does for wide trunk nets (flow/grt_pre.tcl), here on the routed database
@@ -19,10 +17,10 @@
 #   clock buffer, it splits the net's sinks into the group nearest the driver and one group around
 #   a second centre (two-means with the driver's place held, from the sink furthest from the
 #   driver), and a third group the same way out of the larger one when the net's worst pin is over
-#   twice the share. Each further group goes to a copy of the driver, placed at the group's
-#   centre (beside the driver where the driver's input is a clock port's net, which an outside
-#   driver drives) and fed from the driver's input net, so that every sink keeps its number of
-#   buffer levels. A net with a single sink, or one whose driver's own output transition is at least 80%
+#   twice the share. Each further group goes to a copy of the driver, placed halfway from the
+#   driver to the group's centre (beside the driver where the driver's input is a clock port's
+#   net, which an outside driver drives) and fed from the driver's input net, so that every sink
+#   keeps its number of buffer levels. A net with a single sink, or one whose driver's own output transition is at least 80%
 #   of its worst pin's (a short net with a heavy load, such as a macro's two clock pins) and whose
 #   worst pin would be under the share with 10% less, keeps its wire, and its driver goes to the
 #   fastest threshold voltage of the same outline and pin shapes, in place. It writes the splits and swaps as a plan
@@ -64,11 +62,16 @@ set block [ord::get_db_block]
 set plan_file $::env(RESULTS_DIR)/5_2_eco_clock_plan.tcl
 set share [expr {[info exists ::env(ECO_CLOCK_SHARE)] ? $::env(ECO_CLOCK_SHARE) : 0.85}]
 set ::eco_clock_driver_share 0.8
-# A BUFx24 in SLVT in place of LVT took 9.6% off the worst clock pin of macro_clkbuf_0_0_net
-# (44.7 to 40.4 ps, SS, global route parasitics of the sixteenth layout's inputs), and 6.6% off
-# clknet_6_23_0_clk_core_regs (50.1 to 46.8 ps); a swap is planned only where 90% of the slew
-# is under the share.
+# A BUFx24 in SLVT in place of LVT takes about 7 to 10% off the worst pin of a net that it drives
+# (runs/signoff_lanes2.rst, section Clock path transitions); a swap is planned only where 90% of
+# the slew is under the share.
 set ::eco_clock_swap_gain 0.9
+# A copy stands this share of the way from the driver to its group's centre. At the centre, the
+# driver's input net grows the most: in a trial on the global route database the thirteen splits
+# of the trunk pass database's plan took clknet_0_clk_core from 33.7 to 52.8 ps; halfway, to
+# 43.2 ps, with the split nets' worst pins at 15 to 38 ps; beside the driver, the copies' own
+# nets reached 54.0 and 61.5 ps (runs/signoff_lanes2.rst, section Clock path transitions).
+set ::eco_clock_copy_reach 0.5
 
 # Extract the routed parasitics into both corners and read the constraints
 proc ::eco_clock_extract {spef role} {
@@ -281,6 +284,9 @@ if {$step eq "plan"} {
       if {$beside} {
         set cx $x0
         set cy $y0
+      } else {
+        set cx [expr {$x0 + $::eco_clock_copy_reach * ($cx - $x0)}]
+        set cy [expr {$y0 + $::eco_clock_copy_reach * ($cy - $y0)}]
       }
       set copy [$driver_inst getName]_clk$index
       puts $plan [list eco_clock_split [$driver_inst getName] $name $copy \

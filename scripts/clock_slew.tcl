@@ -2,12 +2,9 @@
 #
 # The constraints set a transition limit on clock paths (set_max_transition -clock_path, 50 ps)
 # below the design's limit (80 ps). OpenSTA's own transition check (report_check_types -max_slew)
-# held every clock buffer pin of this design to the design's 80 ps, with the clock tree built and
-# propagated and arrivals found: on the clock tree database of the sixteenth layout's inputs it
-# listed clkbuf_leaf_*_clk_core_regs/A pins with a limit of 80.00. So the flow's transition
-# repair and its transition fix on the routed database (flow/eco_slew.tcl) never saw the clock
-# limit, and the sixteenth layout left 28 clock pins over it at SS. These procedures measure the
-# clock paths against the clock limit themselves:
+# holds the clock tree's pins of this design to the design's 80 ps, also with the tree built and
+# propagated and arrivals found, and the flow's transition repairs work from that check. These
+# procedures measure the clock paths against the clock-path limit themselves:
 # - ::conduit_read_sdc reads the constraints and keeps the value of set_max_transition
 #   -clock_path, so that the limit comes from the constraints that the session reads;
 # - ::conduit_clock_path_pins walks each clock tree from its port through buffers, inverters,

@@ -113,9 +113,9 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys with
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: unit benches, model tests, `signoff run --only lock,design,bench,mutants,coverage`, the bench logs replayed against the Python model, the flow through placement with its checks and their tests on broken copies, the reading of the router's violation reports and of the routing ECO's net list, and the trunk repair pass's pin windows and obstructions, on written cases (`make route-check-test`), and `signoff run --early` on the placed database. Its parts run four at a time (`CI_JOBS`), the benches beside the flow. It took 1,090 s from a clean checkout of commit 14bac4d on this machine, against an aim of 20 minutes (1,101 s at a906330 with the global route of the layout running beside it, 826 s at fc63772 with the bench's runs before the latency, short-descriptor and register reset checks, 832 s at 26d5943, 1,083 s at 73f9424 with a detailed route of another build running beside it, 946 s at dd45142, 978 s at bd783ff, 1,003 s at 765cb43, 1,636 s at 49e3959, with the parts one after another and the ORFS stage reports written at floorplan and placement); timing- and routability-driven global placement alone takes about 8 of them |
+| `make ci` | The test command, run by `.ci/run`: unit benches, model tests, `signoff run --only lock,design,bench,mutants,coverage`, the bench logs replayed against the Python model, the flow through placement with its checks and their tests on broken copies, the reading of the router's violation reports and of the routing ECO's net list, and the trunk repair pass's pin windows and obstructions, on written cases (`make route-check-test`), and `signoff run --early` on the placed database. Its parts run four at a time (`CI_JOBS`), the benches beside the flow. It took 1,090 s from a clean checkout of commit 14bac4d on this machine, against an aim of 20 minutes (1,925 s at ed21204 with the trunk pass of the layout running beside it, 1,101 s at a906330 with the global route of the layout running beside it, 826 s at fc63772 with the bench's runs before the latency, short-descriptor and register reset checks, 832 s at 26d5943, 1,083 s at 73f9424 with a detailed route of another build running beside it, 946 s at dd45142, 978 s at bd783ff, 1,003 s at 765cb43, 1,636 s at 49e3959, with the parts one after another and the ORFS stage reports written at floorplan and placement); timing- and routability-driven global placement alone takes about 8 of them |
 | `make place` | Synthesis, floorplan, power grid, scan swap, placement and scan stitching under `build/flow/lanes2/` |
-| `make cts grt route drt-eco eco-clock eco-slew final` | The later stages: clock tree, global route with the timing and transition repair, detailed route in passes with the clock trunk guides lifted to M6 and M7 and widened past the power straps (the clock trunks alone first, under routing obstructions on M2 to M5 outside a 0.5 um window at each trunk pin, then FIXED, `flow/drt_trunks.tcl`; the trunk nets left with lower-layer wire away from their pins routed again with a window of its own for each pin, and those left in a violation once more with the first pass's windows, `flow/drt_trunks_repair.tcl`; then every other net around them, `flow/drt_route.tcl`), the routing ECO (`flow/drt_eco.tcl`: the nets of `flow/drt_eco_nets.txt`, each with the finding that names it, routed again among the routed ones; the list names `net50619` of the sixteenth layout's corner spacing, and the fourteenth layout's list, `runs/eco/drt_eco_nets_fourteenth.txt`, runs with the flow of commit 67a9f56), the clock transition fix on the routed database (`flow/eco_clock.tcl`: each clock net with a pin over 85% of the 50 ps clock-path limit on the extracted parasitics shared between its driver and copies of it at the centres of its far sinks, or its driver swapped in place to SLVT where the driver's own output gives most of the slew, the changed clock nets routed again among the routed ones, and every clock path pin checked against the limit; not yet run on a routed database), the transition fix on the routed database (`flow/eco_slew.tcl`: drivers of pins still over the limit on the extracted parasitics swapped in place to a faster threshold voltage of the same layout, or else sized up with their nets routed again among the routed ones), final report and GDS |
+| `make cts grt route drt-eco eco-clock eco-slew final` | The later stages: clock tree, global route with the timing and transition repair, detailed route in passes with the clock trunk guides lifted to M6 and M7 and widened past the power straps (the clock trunks alone first, under routing obstructions on M2 to M5 outside a 0.5 um window at each trunk pin, then FIXED, `flow/drt_trunks.tcl`; the trunk nets left with lower-layer wire away from their pins routed again with a window of its own for each pin, and those left in a violation once more with the first pass's windows, `flow/drt_trunks_repair.tcl`; then every other net around them, `flow/drt_route.tcl`), the routing ECO (`flow/drt_eco.tcl`: the nets of `flow/drt_eco_nets.txt`, each with the finding that names it, routed again among the routed ones; the list names `net50619` of the sixteenth layout's corner spacing, and the fourteenth layout's list, `runs/eco/drt_eco_nets_fourteenth.txt`, runs with the flow of commit 67a9f56), the clock transition fix on the routed database (`flow/eco_clock.tcl`: each clock net with a pin over 85% of the 50 ps clock-path limit on the extracted parasitics shared between its driver and copies of it placed halfway towards its far sinks, or its driver swapped in place to SLVT where the driver's own output gives most of the slew, the changed clock nets routed again among the routed ones, and every clock path pin checked against the limit; not yet run on a routed database), the transition fix on the routed database (`flow/eco_slew.tcl`: drivers of pins still over the limit on the extracted parasitics swapped in place to a faster threshold voltage of the same layout, or else sized up with their nets routed again among the routed ones), final report and GDS |
 | `make eco` | Not part of the build: a repair on the routed database (`flow/eco.tcl`) that routes every net again; on the third layout it raised the pins over the transition limit from 13 to 25; `make eco-slew` in the build swaps cells in place where that serves, and otherwise routes only the nets of the cells that it resizes, though the router's passes then cover the whole block |
 | `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off run, the clock report, the cell, clock-wire and timing reports, the gate-level simulations and the hand-off views. From an empty build folder, `make final` built the sixteenth layout in 18,030 s at eight threads (5,388 s for the last route pass, 3,041 s and 1,640 s for the trunk repair passes, 489 s for the transition fix, which changed nothing), with a CI run beside it for part of the time; the sign-off run took 2,202 s, with the project's own scripts beside it. The routing ECO of `net50619` and the later stages then took 2,450 s, and the second sign-off run 1,764 s. The fifteenth layout took 18,555 s, 2,978 s of them in a transition fix whose reroute of two nets took two router passes over the block. From a clean checkout of commit 1875e89, before the trunk repair passes, `make signoff` took 12,492 s at eight threads, with 994 s and 3,711 s for the trunk pass and the last route pass and 1,656 s for the routing ECO, and ended on the clock-wire check alone; the repair passes of commit 33fad0e took 2,781 s and 1,017 s more on its trunk pass database, and `make signoff` from a clean checkout has not been run with them. It gave the thirteenth layout's placement and trunk wires, and another route of 8,657 nets in the second pass, whose figures are within 0.7 ps of the first build's; that rebuild is the build's layout. From a clean checkout of commit 4a7f998, with the one-pass route, it rebuilt the eleventh layout exactly in 9,781 s |
 | `make clock-report`, `make reports`, `make gate-reset`, `make gate-scan`, `make handoff` | The parts of `make signoff` on their own |
@@ -187,10 +187,16 @@ Open, each in `signoff/pending` or `runs/`, and the known issues:
   over it (`make clock-report`, seen failing in `make clock-report-test`),
   and the clock transition fix (`flow/eco_clock.tcl`, `make eco-clock`)
   shares such nets between their drivers and copies of them on the routed
-  database; it has been tried only up to the detailed route on the global
-  route database, with global route parasitics in place of the extracted
-  ones (`runs/signoff_lanes2.rst`, section Clock path transitions), and a
-  layout with it has not been built or signed off.
+  database. Its plan and check steps ran with extraction on the trunk pass
+  database of a rebuild of the same inputs, where the check failed with 21
+  clock path pins over the limit, worst `clkbuf_leaf_185_clk_core_regs/A`
+  60.6 ps, and its route step ran up to the detailed route on the global
+  route database with global route parasitics
+  (`runs/signoff_lanes2.rst`, section Clock path transitions). A layout with
+  it has not been built or signed off. In that trial the copies took the
+  worst hold slack in the fast view from 12.3 to 4.6 ps (global route
+  parasitics), against +8.3 ps at FF in the sixteenth layout's sign-off run,
+  and the stage repairs no hold: hold at FF may fail after it.
 
 - The `stride20` run misses the culled-draw rate (860 against 1,000 draws a
   kilocycle, with about 15% of its draws culled), and the `short_table` run
