@@ -155,8 +155,11 @@ it.
      - Sign-off clock transition check at every corner
      - The register clock pins behind the gates pass, 26.4 ps at worst (run
        ``lanes2``, sixteenth layout). Higher in the same tree, 28 clock
-       buffer inputs of the sixteenth layout are over the 50 ps limit at SS,
-       which the sign-off run does not report (README, known issues).
+       buffer inputs of the sixteenth layout were over the 50 ps limit at
+       SS, which the sign-off run does not report; on the seventeenth
+       layout, with the clock transition fix, the project's clock report
+       finds no clock path pin over it at SS or FF (43.7 ps at worst), and
+       TT is not checked (README, known issues).
    * - S1
      - A write is not forwarded to the group two behind it, which reads the
        bank on the edge that writes the word and gets unknown data.

@@ -34,7 +34,7 @@
 #   router route them among the routed nets. The routed clock nets are marked FIXED again
 #   (flow/fixed_wires.tcl), and the stage stops on any violation in the router's report
 #   (flow/drt_violations.tcl) or a net left unrouted. It writes 5_2_route_clk.odb, which the
-#   transition fix (flow/eco_slew.tcl) reads. With an empty plan, no wire is routed again.
+#   hold fix (flow/eco_hold.tcl) reads. With an empty plan, no wire is routed again.
 # - ECO_STEP = count extracts the result (ECO_CLOCK_DB, 5_2_route_clk.odb unless given) and stops
 #   with an error when a clock path pin is over the clock-path limit at either corner; it reports
 #   the worst setup slack in the slow view and the worst hold slack in the fast view.

@@ -2,8 +2,8 @@
 #
 # The global route stage repairs transitions on estimated parasitics with a 20% margin, and the
 # routed wire can still put a pin over the 80 ps limit (one pin, 82.3 ps at SS, in the sixth
-# layout). This stage works on the routed database before fill, as the clock transition fix leaves
-# it (5_2_route_clk.odb, flow/eco_clock.tcl), in three sessions:
+# layout). This stage works on the routed database before fill, as the hold fix leaves it
+# (5_2_route_hold.odb, flow/eco_hold.tcl), in three sessions:
 # - ECO_STEP = plan extracts the parasitics with the kit's extraction rules, lists the pins over
 #   the transition limit with the slow and with the fast view's constraints, and for each such
 #   pin first tries the driver of the pin's net in a faster threshold voltage at the same drive
@@ -42,7 +42,7 @@ set step $::env(ECO_STEP)
 if {$step ni {plan route count}} {
   error "eco_slew: ECO_STEP must be plan, route or count, not $step"
 }
-load_design [expr {$step eq "count" ? "5_2_route.odb" : "5_2_route_clk.odb"}] 5_1_grt.sdc
+load_design [expr {$step eq "count" ? "5_2_route.odb" : "5_2_route_hold.odb"}] 5_1_grt.sdc
 set plan_file $::env(RESULTS_DIR)/5_2_eco_slew_plan.tcl
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)

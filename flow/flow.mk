@@ -139,10 +139,11 @@ FLOW_DRT_ECO_INPUTS = flow/drt_eco.tcl flow/drt_eco_list.tcl flow/drt_eco_nets.t
 FLOW_ECO_INPUTS = flow/eco.tcl
 FLOW_ECO_CLOCK_INPUTS = flow/eco_clock.tcl scripts/clock_slew.tcl flow/drt_pre.tcl flow/fixed_wires.tcl \
 	flow/drt_violations.tcl
+FLOW_ECO_HOLD_INPUTS = flow/eco_hold.tcl flow/drt_pre.tcl flow/drt_violations.tcl
 FLOW_ECO_SLEW_INPUTS = flow/eco_slew.tcl
 FLOW_FINAL_INPUTS = flow/final_report_pre.tcl
 
-.PHONY: cts grt route drt-eco eco eco-clock eco-slew final
+.PHONY: cts grt route drt-eco eco eco-clock eco-hold eco-slew final
 
 cts: $(FLOW_STAMPS)/cts.done
 grt: $(FLOW_STAMPS)/grt.done
@@ -150,6 +151,7 @@ route: $(FLOW_STAMPS)/route.done
 drt-eco: $(FLOW_STAMPS)/drt_eco.done
 eco: $(FLOW_STAMPS)/eco.done
 eco-clock: $(FLOW_STAMPS)/eco_clock.done
+eco-hold: $(FLOW_STAMPS)/eco_hold.done
 eco-slew: $(FLOW_STAMPS)/eco_slew.done
 final: $(FLOW_STAMPS)/final.done
 
@@ -177,7 +179,11 @@ $(FLOW_STAMPS)/eco_clock.key: $(FLOW_STAMPS)/drt_eco.key flow-force
 	@cd $(PROJECT_ROOT) && { cat $<; sha256sum $(FLOW_ECO_CLOCK_INPUTS); } | sha256sum | cut -c1-64 > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-$(FLOW_STAMPS)/eco_slew.key: $(FLOW_STAMPS)/eco_clock.key flow-force
+$(FLOW_STAMPS)/eco_hold.key: $(FLOW_STAMPS)/eco_clock.key flow-force
+	@cd $(PROJECT_ROOT) && { cat $<; sha256sum $(FLOW_ECO_HOLD_INPUTS); } | sha256sum | cut -c1-64 > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(FLOW_STAMPS)/eco_slew.key: $(FLOW_STAMPS)/eco_hold.key flow-force
 	@cd $(PROJECT_ROOT) && { cat $<; sha256sum $(FLOW_ECO_SLEW_INPUTS); } | sha256sum | cut -c1-64 > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
@@ -229,7 +235,7 @@ $(FLOW_STAMPS)/drt_eco.done: $(FLOW_STAMPS)/drt_eco.key $(FLOW_STAMPS)/route.don
 # Clock transition fix on the routed database: share each clock net with a pin over 85% of the
 # clock-path limit between its driver and copies of it, route the changed clock nets again among the
 # routed ones, and check every clock path pin against the limit (flow/eco_clock.tcl). It reads
-# 5_2_route_drt.odb and writes 5_2_route_clk.odb, which the transition fix reads.
+# 5_2_route_drt.odb and writes 5_2_route_clk.odb, which the hold fix reads.
 $(FLOW_STAMPS)/eco_clock.done: $(FLOW_STAMPS)/eco_clock.key $(FLOW_STAMPS)/drt_eco.done
 	$(FLOW_LOCK) $(FLOW_TIME) eco_clock_plan $(FLOW_ORFS) ECO_STEP=plan run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_clock.tcl \
 	  RUN_LOG_NAME_STEM=5_2_eco_clock_plan
@@ -239,12 +245,23 @@ $(FLOW_STAMPS)/eco_clock.done: $(FLOW_STAMPS)/eco_clock.key $(FLOW_STAMPS)/drt_e
 	  RUN_LOG_NAME_STEM=5_2_eco_clock_count
 	@cp $< $@
 
+# Hold fix on the routed database: where the clock transition fix's database has a hold miss in
+# the fast view on the extracted parasitics, insert delay cells with every other cell held, and
+# route the changed nets again among the routed ones (flow/eco_hold.tcl). It reads
+# 5_2_route_clk.odb and writes 5_2_route_hold.odb, which the transition fix reads.
+$(FLOW_STAMPS)/eco_hold.done: $(FLOW_STAMPS)/eco_hold.key $(FLOW_STAMPS)/eco_clock.done
+	$(FLOW_LOCK) $(FLOW_TIME) eco_hold_plan $(FLOW_ORFS) ECO_STEP=plan run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_hold.tcl \
+	  RUN_LOG_NAME_STEM=5_2_eco_hold_plan
+	$(FLOW_LOCK) $(FLOW_TIME) eco_hold_route $(FLOW_ORFS) ECO_STEP=route run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_hold.tcl \
+	  RUN_LOG_NAME_STEM=5_2_eco_hold_route
+	@cp $< $@
+
 # Transition fix on the routed database: swap the drivers of pins still over the limit on the
 # extracted parasitics to a faster threshold voltage in place, which keeps every wire, or else size
 # them up and route their nets again among the routed ones (flow/eco_slew.tcl).
-# It reads the clock transition fix's database 5_2_route_clk.odb and writes 5_2_route.odb, so it can run
+# It reads the hold fix's database 5_2_route_hold.odb and writes 5_2_route.odb, so it can run
 # again, and fill follows it.
-$(FLOW_STAMPS)/eco_slew.done: $(FLOW_STAMPS)/eco_slew.key $(FLOW_STAMPS)/eco_clock.done
+$(FLOW_STAMPS)/eco_slew.done: $(FLOW_STAMPS)/eco_slew.key $(FLOW_STAMPS)/eco_hold.done
 	$(FLOW_LOCK) $(FLOW_TIME) eco_slew_plan $(FLOW_ORFS) ECO_STEP=plan run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_slew.tcl \
 	  RUN_LOG_NAME_STEM=5_2_eco_slew_plan
 	$(FLOW_LOCK) $(FLOW_TIME) eco_slew_route $(FLOW_ORFS) ECO_STEP=route run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_slew.tcl \
