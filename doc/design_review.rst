@@ -159,7 +159,8 @@ it.
        SS, which the sign-off run does not report; on the seventeenth
        layout, with the clock transition fix, the project's clock report
        finds no clock path pin over it at SS or FF (43.7 ps at worst), and
-       TT is not checked (README, known issues).
+       its script run on its own none at TT (39.7 ps) (README, known
+       issues).
    * - S1
      - A write is not forwarded to the group two behind it, which reads the
        bank on the edge that writes the word and gets unknown data.

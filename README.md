@@ -58,7 +58,7 @@ commit that carries this README (`runs/bench_ebc6eea.rst`).
 | Setup slack, SS, OCV and aging | not negative | +91.2 ps (`func`), +550.2 ps (`shift`) | sign-off, `lanes2` |
 | Hold slack, SS, TT and FF | not negative | +17.1 ps (SS), +10.3 ps (TT), +3.4 ps (FF) | sign-off, `lanes2` |
 | Transition, signal nets | 80 ps at every corner | no pin over at any corner (`make eco-slew` found nothing to change) | sign-off, `lanes2` |
-| Transition, clock paths | 50 ps at every corner | no clock path pin over the limit: 43.7 ps at worst at SS (`clkbuf_leaf_182_clk_core_regs/A`), 40.1 ps at FF (`macro_clkbuf_2_rep/A`), of 17,706 pins; TT not checked by the project | `make clock-report`, `lanes2` |
+| Transition, clock paths | 50 ps at every corner | no clock path pin over the limit in either mode: 43.7 ps at worst at SS (`clkbuf_leaf_182_clk_core_regs/A`), 39.7 ps at TT and 40.1 ps at FF (`macro_clkbuf_2_rep/A`), of 17,706 pins | `make clock-report` (SS and FF, `func`), `scripts/clock_report.tcl` run on its own (TT, and `shift` at each corner), `lanes2` |
 | Port registers near the mean clock arrival | within 62.5 ps | 20.7 ps (sixteenth layout; the sign-off run of `lanes2` passes the check, its figure not read out here) | sign-off, sixteenth layout |
 | Macro clock lead over the earliest driving register (R8) | about 70 ps at FF, at least 49 ps | +60.3 to +81.1 ps at FF, +94.4 to +128.0 ps at SS (pass) | `make clock-report`, `lanes2` |
 | Clock trunks on M6 and M7 | M6 and M7 only | `clk_core` 49.1 um on M2 to M5 beyond pin access (fail, 56 problems, most on the nets that the clock transition fix routed again; 18.4 um on the sixteenth layout) | `make reports`, `lanes2` |
@@ -172,11 +172,14 @@ Open, each in `signoff/pending` or `runs/`, and the known issues:
   project's extraction read the same 28 pins and figures on that layout's
   routed database. On the seventeenth layout, built with the clock
   transition fix (`flow/eco_clock.tcl`), the project's clock report finds
-  no clock path pin over the limit: 43.7 ps at worst at SS and 40.1 ps at
-  FF, of 17,706 pins (`make clock-report`, `lanes2`). The TT corner and
-  the shift mode's constraints are not checked by the project's runs, and
-  the check that found the items has not been run on this layout, so the
-  items stay listed here until it passes. OpenSTA's transition check holds
+  no clock path pin over the limit: 43.7 ps at worst at SS, 39.7 ps at TT
+  and 40.1 ps at FF, of 17,706 pins, the same in both modes (`make
+  clock-report` for SS and FF in `func`; the report's script run on its own
+  with the TT Liberty files and with the `shift` constraints,
+  `runs/signoff_lanes2.rst`, section Seventeenth layout). `make
+  clock-report` itself covers neither TT nor `shift`, and the check that
+  found the items has not been run on this layout, so the items stay listed
+  here until it passes. OpenSTA's transition check holds
   the clock tree's pins to the design's 80 ps, not to the clock-path limit
   (`scripts/clock_slew.tcl`), so the tree builder and the flow's transition
   repairs do not see the limit; the clock transition fix and the clock
